@@ -43,17 +43,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=framing +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=apb +seed=4",
-      "+test=reset_core +seed=5",
-      "+test=reset_dec +seed=6",
-      "+test=reset_apb +seed=7",
-      "+test=reset_min +seed=8",
-      "+test=reset_sweep +seed=9",
-      "+test=reset_sweep +seed=10",
-      "+test=reset_min +seed=11",
-      "+test=reset_core +seed=12"
+      "+test=framing +seed=2 +sweep=156",
+      "+test=backpressure +seed=3 +sweep=106",
+      "+test=apb +seed=4 +sweep=60",
+      "+test=reset_core +seed=5 +sweep=178",
+      "+test=reset_dec +seed=6 +sweep=137",
+      "+test=reset_apb +seed=7 +sweep=147",
+      "+test=reset_min +seed=8 +sweep=196",
+      "+test=reset_sweep +seed=9 +sweep=205",
+      "+test=reset_sweep +seed=10 +sweep=234",
+      "+test=reset_min +seed=11 +sweep=263",
+      "+test=reset_core +seed=12 +sweep=272"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/kittery_ce.v"
-odb = "build/pnr/8_final.odb"
-gds = "build/pnr/8_final.gds"
+odb = "build/pnr/10_final.odb"
+gds = "build/pnr/10_final.gds"
 
 # Modes
 [[mode]]
@@ -92,3 +92,19 @@ reason = "the held status copy changes only while request and acknowledge are bo
 # Power
 [power]
 workload = "test=workload,seed=1"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "ce_input"
+text = ["assign lane1 = wrap ? 3'd0 : lane0 + 3'd1;", "assign index1 = wrap ? index0 + 9'd1 : index0;"]
+reason = "at four lanes subcarrier 2m falls in lane 0 or 2, so its pair partner never wraps past the last lane; the wrap serves odd lane counts"
+
+[[coverage.exclude]]
+module = "ce_regs"
+text = ["end else if (config_write) begin", "default: begin"]
+reason = "the held copy sits behind a clock gate that opens only for the reset or a configuration write, and a configuration write names one of the four writable words, so neither the empty else nor the default of the word case is ever reached"
+
+[[coverage.exclude]]
+module = "ce_sched"
+text = ["default: begin"]
+reason = "the slot state is set to one of its five codes by reset and only ever moves between them, so neither case over it falls to its default"

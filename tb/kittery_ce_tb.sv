@@ -11,6 +11,7 @@ module kittery_ce_tb;
   localparam int DEC_RESET_MIN = 8;
   localparam int APB_RESET_MIN = 4;
   localparam int ERROR_LIMIT = 20;
+  localparam real TABLE_STEP = 6.283185307179586 / 256.0;
 
   // Decoder behaviour
   localparam int DEC_PROMPT = 0;
@@ -139,6 +140,7 @@ module kittery_ce_tb;
   endfunction
 
   task automatic finish_run();
+    $display("phase steps %0d to %0d", sweep_from, sweep_from + sweep_count - 1);
     $display("west beats %0d, data blocks %0d, training blocks %0d, refused %0d", west_accepted,
              data_blocks_kept, train_blocks_kept, blocks_refused);
     $display("east beats %0d, blocks checked %0d, cut %0d, dropped %0d", east_beats, blocks_checked,
@@ -183,7 +185,10 @@ module kittery_ce_tb;
   int  apb_edges_at_core_reset = 0;
   bit  powered_up = 1'b0;
 
+  int  apb_release_edges = 0;
+
   always @(posedge clk_core) core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+  always @(posedge pclk) apb_release_edges <= !presetn ? 0 : (apb_release_edges < 8 ? apb_release_edges + 1 : 8);
   always @(posedge clk_dec) dec_reset_edges <= rst_dec_n ? 0 : dec_reset_edges + 1;
   always @(posedge pclk) apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
 
@@ -204,6 +209,7 @@ module kittery_ce_tb;
   bit in_ready_reported = 1'b0;
   bit out_valid_reported = 1'b0;
   bit pready_reported = 1'b0;
+  bit flags_reported = 1'b0;
 
   always @(negedge clk_core) begin
     if (rst_core_n) begin
@@ -230,6 +236,22 @@ module kittery_ce_tb;
     end else if (dec_reset_edges >= 1 && out_valid && (powered_up || dec_reset_edges >= 4) && !out_valid_reported) begin
       fail($sformatf("out_valid high %0d clk_dec edges into rst_dec_n", dec_reset_edges));
       out_valid_reported = 1'b1;
+    end
+  end
+
+  // out_first and out_last mark a sent beat, so they stay low in every cycle without
+  // out_valid, apart from the cycle in which rst_dec_n falls and masks the beat
+  always @(negedge clk_dec) begin
+    if ((out_first || out_last) && !out_valid && (rst_dec_n || dec_reset_edges > 0) && !flags_reported) begin
+      fail($sformatf("out_first %0b out_last %0b without out_valid (rst_dec_n %0b)", out_first, out_last, rst_dec_n));
+      flags_reported = 1'b1;
+    end
+  end
+
+  // The register file stays in reset until the second pclk edge after presetn rises
+  always @(negedge pclk) begin
+    if (presetn && apb_release_edges < 2 && psel && penable && pready) begin
+      fail($sformatf("APB transfer ended at pclk edge %0d after presetn rose", apb_release_edges + 1));
     end
   end
 
@@ -409,6 +431,10 @@ module kittery_ce_tb;
   real         channel_i [SUBCARRIERS];
   real         channel_q [SUBCARRIERS];
   real         common_phase = 0.0;
+  real         frame_phase = 0.0;
+  real         pilot_lag = 0.0;
+  int          sweep_from = 0;
+  int          sweep_count = 0;
   real         noise_sigma = 2.0;
   int          corner_samples = 0;
   int          source_tag = 0;
@@ -539,8 +565,11 @@ module kittery_ce_tb;
 
   function automatic void build_block(bit train, int tag);
     source_block source;
+    real target;
     real rotation_c;
     real rotation_s;
+    real pilot_rotation_c;
+    real pilot_rotation_s;
     real x_i;
     real x_q;
     real h_x_i;
@@ -551,6 +580,26 @@ module kittery_ce_tb;
 
     source = new();
     common_phase = common_phase + (uniform() - 0.5) * 0.2;
+
+    // Each data block takes its own even step of the rotation table relative to its
+    // frame's training block for R1, 0.75 of the way into the step so that the fine
+    // correction is large. Its data sit one step further on than R1, so the
+    // refinement moves R2 into the odd step after it, and the pilots lag the data by
+    // the refinements carried so far. An odd stride visits all 128 pairs of steps
+    // once, so runs with disjoint +sweep ranges cover the circle together.
+    if (train) begin
+      frame_phase = common_phase;
+      pilot_lag = 0.0;
+      pilot_rotation_c = $cos(common_phase);
+      pilot_rotation_s = $sin(common_phase);
+    end else begin
+      target = frame_phase + TABLE_STEP * (real'(2 * (((sweep_from + sweep_count) * 53) % 128)) + 0.75);
+      pilot_rotation_c = $cos(target - pilot_lag);
+      pilot_rotation_s = $sin(target - pilot_lag);
+      pilot_lag = pilot_lag + TABLE_STEP;
+      common_phase = target + TABLE_STEP;
+      sweep_count++;
+    end
     rotation_c = $cos(common_phase);
     rotation_s = $sin(common_phase);
     for (int k = 0; k < SUBCARRIERS; k++) begin
@@ -568,8 +617,13 @@ module kittery_ce_tb;
       end
       h_x_i = channel_i[k] * x_i - channel_q[k] * x_q;
       h_x_q = channel_i[k] * x_q + channel_q[k] * x_i;
-      sample_i = to_sample(h_x_i * rotation_c - h_x_q * rotation_s + noise_sigma * gaussian());
-      sample_q = to_sample(h_x_i * rotation_s + h_x_q * rotation_c + noise_sigma * gaussian());
+      if (k % PILOT_SPACING == 0) begin
+        sample_i = to_sample(h_x_i * pilot_rotation_c - h_x_q * pilot_rotation_s + noise_sigma * gaussian());
+        sample_q = to_sample(h_x_i * pilot_rotation_s + h_x_q * pilot_rotation_c + noise_sigma * gaussian());
+      end else begin
+        sample_i = to_sample(h_x_i * rotation_c - h_x_q * rotation_s + noise_sigma * gaussian());
+        sample_q = to_sample(h_x_i * rotation_s + h_x_q * rotation_c + noise_sigma * gaussian());
+      end
       block_data[k / 2][20 * (k % 2) +: 20] = {sample_q, sample_i};
     end
 
@@ -589,9 +643,10 @@ module kittery_ce_tb;
     end
   endfunction
 
-  // Queues one block; beats beyond 480 carry noise, a missing marker drops in_first
+  // Queues one block; beats beyond 480 carry noise, a missing marker drops in_first,
+  // and beat pause_beat waits pause cycles
   function automatic void push_block(bit train, int beats = BLOCK_BEATS, bit marker = 1'b1,
-                                     int gap_percent = 0);
+                                     int gap_percent = 0, int pause_beat = -1, int pause = 0);
     west_beat_t entry;
     int tag;
     tag = source_tag++;
@@ -602,6 +657,7 @@ module kittery_ce_tb;
       entry.train = (m == 0) ? train : (west_train_noise ? 1'($urandom) : 1'b0);
       entry.wait_config = (m == 0 && train) || (m == BLOCK_BEATS - 1);
       entry.gap = ($urandom_range(99, 0) < gap_percent) ? $urandom_range(4, 1) : 0;
+      if (m == pause_beat) entry.gap = pause;
       entry.tag = tag;
       west_queue.push_back(entry);
     end
@@ -950,6 +1006,9 @@ module kittery_ce_tb;
 
   task automatic run_workload();
     real mean;
+    longint spacing;
+    longint spacing_min;
+    longint spacing_max;
     int frames [$];
     dec_mode = DEC_PROMPT;
     west_train_noise = 1'b0;
@@ -964,6 +1023,19 @@ module kittery_ce_tb;
       $display("frames 2 and 3: %0d blocks in %0d core cycles", frames[3] - frames[1],
                first_cycles[frames[3]] - first_cycles[frames[1]]);
       $display("FIGURE block_cycles %0.2f", mean);
+
+      // From the fourth data block of a frame on, each block waits for a whole slot
+      spacing_min = 1000000;
+      spacing_max = 0;
+      for (int f = 0; f < 3; f++) begin
+        for (int i = frames[f] + 4; i < frames[f + 1]; i++) begin
+          spacing = first_cycles[i] - first_cycles[i - 1];
+          if (spacing < spacing_min) spacing_min = spacing;
+          if (spacing > spacing_max) spacing_max = spacing;
+          if (spacing < 500) fail($sformatf("workload: block %0d taken %0d cycles after the one before", i, spacing));
+        end
+      end
+      $display("data block spacing in frames 1 to 3: %0d to %0d cycles", spacing_min, spacing_max);
     end
     check_status("workload");
   endtask
@@ -996,6 +1068,14 @@ module kittery_ce_tb;
     push_block(1'b1, BLOCK_BEATS, 1'b1, 5);
     push_block(1'b0);
 
+    // Cut after the last pilot, once the pilot update has been made; the tracker
+    // puts its phase back and the next blocks see no trace of the cut one
+    push_block(1'b0);
+    push_block(1'b0, BLOCK_BEATS - 4, 1'b1, 0, BLOCK_BEATS - 6, 60);
+    push_block(1'b0);
+    push_block(1'b0, BLOCK_BEATS - 2, 1'b1, 0, BLOCK_BEATS - 3, 40);
+    push_block(1'b0);
+
     // Edges: 479 beats, 481 beats, training cut by training
     push_block(1'b0, BLOCK_BEATS - 1);
     push_block(1'b0, BLOCK_BEATS + 1);
@@ -1006,15 +1086,16 @@ module kittery_ce_tb;
     push_block(1'b0, BLOCK_BEATS, 1'b1, 10);
     drain();
 
-    if (model.err_short != 4 || model.err_long != 3 || model.err_notrain != 4) begin
+    if (model.err_short != 6 || model.err_long != 3 || model.err_notrain != 4) begin
       fail($sformatf("bench: framing model counts %0d %0d %0d", model.err_short, model.err_long, model.err_notrain));
     end
-    if (model.stat_blocks != 10 || model.stat_train != 3) fail("bench: framing model block counts");
+    if (model.stat_blocks != 13 || model.stat_train != 3) fail("bench: framing model block counts");
     check_status("framing");
   endtask
 
   task automatic run_backpressure();
     longint stalls;
+    int count;
     write_config_quiet(REG_STEP, 32'd11);
     confirm_config();
 
@@ -1022,6 +1103,23 @@ module kittery_ce_tb;
     dec_mode = DEC_SLOW;
     dec_slow_period = 2;
     push_frame(5, 3);
+    wait_west_idle();
+
+    // A slot whose pass 2 waits for room past the arrival of the next block's R1,
+    // which is held until pass 2 starts. While pass 2 is paced by a full FIFO the
+    // decoder stops taking beats near the end of a block, one beat later in each
+    // block, so that one stop falls just after the slot's last issue.
+    drain();
+    push_frame(10);
+    push_frame(10);
+    for (int stop = 100; stop < 118; stop++) begin
+      count = east_starts;
+      while (east_starts == count) @(posedge clk_dec);
+      while (east_block != null && east_position < stop) @(posedge clk_dec);
+      dec_mode = DEC_STALL;
+      wait_dec(900);
+      dec_mode = DEC_SLOW;
+    end
     wait_west_idle();
 
     // Credit starvation: FIFO full, pass 2 and the west port stop
@@ -1183,6 +1281,30 @@ module kittery_ce_tb;
     config_at_block(14, REG_CTRL, 32'd3, REG_LEAK, 32'd5);
     drain();
     check_status("apb");
+
+    // Tiny training samples with no noise variance give weights at full scale,
+    // and a step shift of 1 drives their updates into saturation both ways
+    write_config_quiet(REG_NOISE_VAR, 32'd0);
+    write_config_quiet(REG_STEP, 32'd1);
+    write_config_quiet(REG_LEAK, 32'd0);
+    write_config_quiet(REG_CTRL, 32'd3);
+    confirm_config();
+    new_channel();
+    corner_samples = 40;
+    push_block(1'b1);
+    corner_samples = 0;
+    for (int b = 0; b < 3; b++) push_block(1'b0);
+    drain();
+    check_status("apb saturation");
+
+    // Back to the defaults, a fresh training block recovers
+    write_config_quiet(REG_NOISE_VAR, 32'h100);
+    write_config_quiet(REG_STEP, 32'd12);
+    confirm_config();
+    push_frame(15);
+    push_frame(15);
+    drain();
+    check_status("apb recovery");
   endtask
 
   // rst_core_n alone, in traffic and idle, with credits returned during it
@@ -1351,6 +1473,25 @@ module kittery_ce_tb;
       end
     join
     check_config_reads();
+
+    // A read set up in the last cycle of presetn meets the release in its access phase
+    clear_of_edges();
+    fork
+      begin
+        presetn = 1'b0;
+        held_cfg = default_config();
+        repeat (APB_RESET_MIN) @(posedge pclk);
+        #(3.0);
+        presetn = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_MIN - 1) @(posedge pclk);
+        #(0.5);
+        apb_transfer(1'b0, REG_CTRL, 32'h0, data, error, waits);
+        if (data !== 32'h3 || error) fail($sformatf("read set up in the last cycle of presetn: 0x%08h pslverr %0b", data, error));
+      end
+    join
+
     write_config(REG_LEAK, 32'd3, waits);
     confirm_config();
     push_frame(2);
@@ -1465,6 +1606,7 @@ module kittery_ce_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
+    if (!$value$plusargs("sweep=%d", sweep_from)) sweep_from = 0;
     void'($urandom(seed));
     core_phase = core_period * uniform();
     dec_phase = DEC_PERIOD * uniform();
