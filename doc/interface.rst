@@ -80,7 +80,9 @@ East port
 The east port sends a beat in a ``clk_dec`` cycle when the output FIFO holds
 one and the credit count is above zero. Beats of a block come in order, 240 a
 block, ``out_first`` on beat 0 and ``out_last`` on beat 239. Beat j holds the
-soft symbols of subcarriers 4j to 4j+3.
+soft symbols of subcarriers 4j to 4j+3. The flags belong to a sent beat, so
+both are low in every cycle without ``out_valid``, except in the cycle in
+which ``rst_dec_n`` falls.
 
 ============================================ =========================================
 Event                                        Credit count
