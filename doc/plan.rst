@@ -240,25 +240,31 @@ lane takes at most 16 core cycles, which the top level asserts.
 ============================================== ======
 Pilot path, from beat 472 at the west port      Cycles
 ============================================== ======
-Input stage to the beat stream                  2
+Port register                                   1
 W·Y on the pilot, weight preloaded              2
 Pilot sign and accumulate                       1
 CORDIC scaling                                  1
 CORDIC, iterations 0 to 7, two a cycle          4
-Iterations 8 and 9 with the phase update        1
+Iterations 8 and 9                              1
+Phase update                                    1
 Cosine and sine                                 3
 Tracker output register                         1
 Lane rotation register                          1
 Total                                           16
 ============================================== ======
 
-The pilot weight for pilot 0 is read from the head of the weight store, and
-the weight of each later pilot is fetched in two registered steps after the
-pilot before it, so it waits in a register when its beat arrives.
+The pilot multiplier takes its sample from the tracker's own copy of the port
+register, a cycle before the beat stream marks the beat as a pilot, so the
+multiplier overlaps the input stage. The pilot weight for pilot 0 is read from
+the head of the weight store, and the weight of each later pilot is fetched in
+two registered steps after the pilot before it, so it waits in a register when
+its beat arrives. The last weight of a training block must therefore be in
+the store by the time the first beat of the next data block is in the port
+register, which the tracker asserts.
 
 The refinement angle goes through the same CORDIC and phase update. From the
-pass-1 issue of j = JLAST it reaches register 1 of every lane 25 cycles later,
-and the first pass-2 issue is 29 cycles after that issue, which leaves 4
+pass-1 issue of j = JLAST it reaches register 1 of every lane 26 cycles later,
+and the first pass-2 issue is 29 cycles after that issue, which leaves 3
 cycles.
 
 Equalizer lanes

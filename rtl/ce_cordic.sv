@@ -2,9 +2,9 @@
 // The first stage shifts the vector down until both parts fit in 15 bits, then
 // iterations 0 to 9 run two to a stage, with the half-plane turn folded into
 // iteration 0. Every iteration forms both sums and lets the sign of y pick one,
-// so the sign never sits in front of a carry chain. The last stage is not
-// registered here: it hands out the angle for either sign of its step, and the
-// caller adds both to its phase beside this stage and picks with out_up.
+// so the sign never sits in front of a carry chain. The last stage needs only
+// the sign of y before iteration 9, which picks one of four angles formed from
+// the stage register, and the angle leaves registered.
 module ce_cordic #(
   parameter int WIDTH = 30
 ) (
@@ -14,14 +14,13 @@ module ce_cordic #(
   input  logic signed [WIDTH-1:0] in_x,
   input  logic signed [WIDTH-1:0] in_y,
   output logic out_valid,
-  output logic out_up,
-  output logic [15:0] out_angle_up,
-  output logic [15:0] out_angle_down
+  output logic [15:0] out_angle
 );
 
   localparam int XW = 18;
   localparam int ITERATIONS = 10;
   localparam int STAGES = ITERATIONS / 2;
+  localparam int DEPTH = STAGES + 1;
   localparam int GROUPS = 3;
   localparam int SHIFT_MAX = (WIDTH > 15) ? WIDTH - 15 : 0;
   localparam int SW = $clog2(SHIFT_MAX + 2);
@@ -55,7 +54,6 @@ module ce_cordic #(
   // Stage registers. Stage s > 0 holds the vector before iteration 2s, and
   // stage 0 the scaled input. The sign of y is kept in GROUPS copies so each
   // drives only its own slice of the selects.
-  logic [STAGES-1:0] valid;
   logic [STAGES-1:0] zero;
   coord_t x_stage [STAGES];
   coord_t y_stage [STAGES];
@@ -187,26 +185,42 @@ module ce_cordic #(
     end
   end
 
-  // Both angles of iteration 9 come straight from the stage register, with
-  // the step of iteration 8 folded into one constant.
-  localparam logic [15:0] LAST_UP_UP = step_angle(ITERATIONS - 2) + step_angle(ITERATIONS - 1);
-  localparam logic [15:0] LAST_UP_DOWN = step_angle(ITERATIONS - 2) - step_angle(ITERATIONS - 1);
+  // Last stage. The steps of iterations 8 and 9 fold into four constants, each
+  // added on its own so that no sign reaches an adder.
+  localparam logic [15:0] STEP8 = step_angle(ITERATIONS - 2);
+  localparam logic [15:0] STEP9 = step_angle(ITERATIONS - 1);
 
-  assign out_up = up_mid[STAGES-1];
-  assign out_angle_up = zero[STAGES-1] ? 16'd0 :
-                        a_stage[STAGES-1] + (up_stage[STAGES-1][0] ? LAST_UP_UP : -LAST_UP_DOWN);
-  assign out_angle_down = zero[STAGES-1] ? 16'd0 :
-                          a_stage[STAGES-1] + (up_stage[STAGES-1][0] ? LAST_UP_DOWN : -LAST_UP_UP);
+  logic [15:0] a_last;
+  logic [15:0] up_up;
+  logic [15:0] up_down;
+  logic [15:0] down_up;
+  logic [15:0] down_down;
+  logic [15:0] angle_up;
+  logic [15:0] angle_down;
+
+  assign a_last = a_stage[STAGES-1];
+  assign up_up = a_last + 16'(STEP8 + STEP9);
+  assign up_down = a_last + 16'(STEP8 - STEP9);
+  assign down_up = a_last - 16'(STEP8 - STEP9);
+  assign down_down = a_last - 16'(STEP8 + STEP9);
+  assign angle_up = pick_angle(up_stage[STAGES-1][0], up_up, down_up);
+  assign angle_down = pick_angle(up_stage[STAGES-1][0], up_down, down_down);
+
+  always_ff @(posedge clk) begin
+    out_angle <= zero[STAGES-1] ? 16'd0 : pick_angle(up_mid[STAGES-1], angle_up, angle_down);
+  end
 
   // Valid chain
+  logic [DEPTH-1:0] valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[STAGES-2:0], in_valid};
+      valid <= {valid[DEPTH-2:0], in_valid};
     end
   end
 
-  assign out_valid = valid[STAGES-1];
+  assign out_valid = valid[DEPTH-1];
 
 endmodule

@@ -11,6 +11,7 @@ module ce_input #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  released,
   input  logic                  in_valid,
   output logic                  in_ready,
   input  logic [39:0]           in_data,
@@ -275,7 +276,7 @@ module ce_input #(
     end
   end
 
-  // The reset term keeps the port closed from the cycle the reset arrives.
+  // The released term keeps the port closed from the moment the reset arrives.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
@@ -284,7 +285,7 @@ module ce_input #(
     end
   end
 
-  assign in_ready = ready_q & ~rst;
+  assign in_ready = ready_q & released;
 
   // Beat stream
   always_ff @(posedge clk) begin
@@ -323,12 +324,15 @@ module ce_input #(
   logic [8:0]  index1;
   logic        wrap;
 
+  // A data beat and a weight pair never share a cycle, and an idle cycle
+  // writes nothing, so the registered weight flag steers instead of the
+  // framing decision.
   assign write_data = keep & ~block_train_next;
   assign write_any = write_data | take_weights;
-  assign write_m = write_data ? keep_m : tw_m;
-  assign write_half = write_data ? block_half_next : tw_half;
-  assign write_word0 = write_data ? {12'b0, port_data[19:0]} : tw_w0;
-  assign write_word1 = write_data ? {12'b0, port_data[39:20]} : tw_w1;
+  assign write_m = take_weights ? tw_m : keep_m;
+  assign write_half = take_weights ? tw_half : block_half_next;
+  assign write_word0 = take_weights ? tw_w0 : {12'b0, port_data[19:0]};
+  assign write_word1 = take_weights ? tw_w1 : {12'b0, port_data[39:20]};
 
   assign sub0 = {write_m, 1'b0};
   assign lane0 = lane_of(sub0);

@@ -367,23 +367,45 @@ module ce_lane #(
     .out_im(g_im)
   );
 
-  // W' = sat16(V + (G >>> STEP)), shift and add in separate stages
-  logic signed [24:0] step_re;
-  logic signed [24:0] step_im;
+  // W' = sat16(V + (G >>> STEP)), shift and add in separate stages. A step
+  // outside 18 bits saturates whatever V is, so the shift stage flags it and
+  // the add is only 19 bits wide.
+  logic signed [24:0] shifted_re;
+  logic signed [24:0] shifted_im;
+  logic signed [17:0] step_re;
+  logic signed [17:0] step_im;
+  logic step_big_re;
+  logic step_big_im;
+  logic step_negative_re;
+  logic step_negative_im;
   logic signed [15:0] w_next_re;
   logic signed [15:0] w_next_im;
 
+  function automatic logic beyond_18(input logic signed [24:0] value);
+    return !(&value[24:17] || !(|value[24:17]));
+  endfunction
+
+  assign shifted_re = g_re >>> step;
+  assign shifted_im = g_im >>> step;
+
   always_ff @(posedge gclk) begin
-    step_re <= g_re >>> step;
-    step_im <= g_im >>> step;
+    step_re <= shifted_re[17:0];
+    step_im <= shifted_im[17:0];
+    step_big_re <= beyond_18(shifted_re);
+    step_big_im <= beyond_18(shifted_im);
+    step_negative_re <= shifted_re[24];
+    step_negative_im <= shifted_im[24];
   end
 
-  function automatic logic signed [15:0] refine(input logic signed [16:0] v, input logic signed [24:0] g);
-    logic signed [25:0] total;
-    total = 26'(v) + 26'(g);
-    if (total > 26'sd32767) begin
+  function automatic logic signed [15:0] refine(input logic signed [16:0] v, input logic signed [17:0] g,
+                                                input logic big, input logic negative);
+    logic signed [18:0] total;
+    total = 19'(v) + 19'(g);
+    if (big) begin
+      refine = negative ? -16'sd32768 : 16'sd32767;
+    end else if (total > 19'sd32767) begin
       refine = 16'sd32767;
-    end else if (total < -26'sd32768) begin
+    end else if (total < -19'sd32768) begin
       refine = -16'sd32768;
     end else begin
       refine = total[15:0];
@@ -391,8 +413,8 @@ module ce_lane #(
   endfunction
 
   always_ff @(posedge gclk) begin
-    w_next_re <= refine(v_re[11], step_re);
-    w_next_im <= refine(v_im[11], step_im);
+    w_next_re <= refine(v_re[11], step_re, step_big_re, step_negative_re);
+    w_next_im <= refine(v_im[11], step_im, step_big_im, step_negative_im);
   end
 
   // Weight banks. The copy pass writes at stage 3 and pass 2 at stage 12, and

@@ -1,10 +1,12 @@
-// Phase tracker. The pilot correlator weighs each pilot of a data block on
-// arrival, and the carried phase advances by the change of the pilot angle as
-// soon as that angle is ready, even before the block's last beat. The values
-// it replaced are kept until the block is complete, so a block cut after its
-// last pilot puts them back and its R1 is dropped. Pass-1 products from all
-// lanes are summed into the refinement angle, and both updates end in a
-// rotation broadcast to one of the two lane registers once it may change.
+// Phase tracker. The pilot correlator weighs each pilot of a data block as it
+// arrives, taking the sample from its own copy of the input port register a
+// cycle ahead of the beat stream. The carried phase advances by the change of
+// the pilot angle as soon as that angle is ready, even before the block's last
+// beat. The values it replaced are kept until the block is complete, so a
+// block cut after its last pilot puts them back and its R1 is dropped. Pass-1
+// products from all lanes are summed into the refinement angle, and both
+// updates end in a rotation broadcast to one of the two lane registers once it
+// may change.
 module ce_phase #(
   parameter int LANES = 4
 ) (
@@ -17,7 +19,8 @@ module ce_phase #(
   input  logic bt_train,
   input  logic bt_half,
   input  logic [8:0] bt_m,
-  input  logic [39:0] bt_data,
+  input  logic in_first,
+  input  logic [19:0] in_data,
   input  logic bt_abort,
   input  logic tw_valid,
   input  logic [8:0] tw_m,
@@ -77,6 +80,17 @@ module ce_phase #(
 
   assign pending = 6'(PILOTS - 1) - captured;
 
+  // Pending count of the cycle before, when the multiplier read the weight
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settled <= 1'b1;
+    end else begin
+      settled <= (pending == 6'd0);
+    end
+  end
+
   // The top bit marks a loaded weight, so a reset needs to clear only that bit.
   always_ff @(posedge pilot_clk) begin
     for (int i = 0; i < PILOTS - 1; i++) begin
@@ -110,56 +124,80 @@ module ce_phase #(
 
   // Next pilot weight. Pilot 0 comes with the block's first beat and is read
   // from the head of the store. Any later pilot is at least eight beats after
-  // the one before, so its weight is fetched in two registered mux levels as
-  // soon as that one has passed. Each group keeps its own copy of the index.
+  // the one before, so its weight is fetched in two registered levels as soon
+  // as that one has passed. The fetch index is kept one-hot, a flop per pilot,
+  // so every select drives only its own word.
   localparam int GROUPS = (PILOTS + 7) / 8;
 
-  logic [2:0] fetch_low [GROUPS];
-  logic [2:0] fetch_high;
-  logic [2:0] group_pick;
+  logic [PILOTS-1:0] fetch_select;
+  logic [32:0] group_pick [GROUPS];
   logic [32:0] group_word [GROUPS];
-  logic [32:0] next_word;
-  logic [32:0] head_word;
+  logic [32:0] next_pick;
+  logic [31:0] head_weight;
+  logic [31:0] next_weight;
   logic [31:0] pilot_weight;
 
   always_ff @(posedge clk) begin
     if (pilot_beat) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        fetch_low[g] <= 3'(pilot_index + 6'd1);
+      for (int i = 0; i < PILOTS; i++) begin
+        fetch_select[i] <= pilot_index == 6'(i - 1);
       end
-      fetch_high <= 3'((pilot_index + 6'd1) >> 3);
     end
-    group_pick <= fetch_high;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_word[g] <= (8 * g + int'(fetch_low[g]) < PILOTS) ? pilot_word[8 * g + int'(fetch_low[g])] : '0;
-    end
-    next_word <= group_word[group_pick];
   end
 
-  assign head_word = pilot_word[0];
-  assign pilot_weight = bt_first ? (head_word[32] ? head_word[31:0] : 32'd0)
-                                 : (next_word[32] ? next_word[31:0] : 32'd0);
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_pick[g] = '0;
+      for (int j = 0; j < 8 && 8 * g + j < PILOTS; j++) begin
+        group_pick[g] = group_pick[g] | ({33{fetch_select[8 * g + j]}} & pilot_word[8 * g + j]);
+      end
+    end
+    next_pick = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      next_pick = next_pick | group_word[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_word[g] <= group_pick[g];
+    end
+    next_weight <= next_pick[32] ? next_pick[31:0] : 32'd0;
+  end
+
+  // Multiplier operands, registered beside it from the ports. The input stage
+  // holds the same port register, but its copy drives the framing logic.
+  logic sample_first;
+  logic [19:0] sample;
+
+  always_ff @(posedge clk) begin
+    sample_first <= in_first;
+    sample <= in_data;
+  end
+
+  assign head_weight = pilot_word[0][32] ? pilot_word[0][31:0] : 32'd0;
+  assign pilot_weight = sample_first ? head_weight : next_weight;
 
   // Pilot flags beside the multiplier
-  logic [2:1] pilot_valid;
-  logic [2:1] pilot_negative;
-  logic [2:1] pilot_first;
-  logic [2:1] pilot_last;
+  logic pilot_valid;
+  logic pilot_negative;
+  logic pilot_first;
+  logic pilot_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pilot_valid <= '0;
+      pilot_valid <= 1'b0;
       pilot_done <= 1'b0;
     end else begin
-      pilot_valid <= {pilot_valid[1], pilot_beat};
+      pilot_valid <= pilot_beat;
       pilot_done <= pilot_beat && pilot_index == 6'(PILOTS - 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    pilot_negative <= {pilot_negative[1], PILOT_NEGATIVE[pilot_index]};
-    pilot_first <= {pilot_first[1], pilot_index == 6'd0};
-    pilot_last <= {pilot_last[1], pilot_index == 6'(PILOTS - 1)};
+    pilot_negative <= PILOT_NEGATIVE[pilot_index];
+    pilot_first <= pilot_index == 6'd0;
+    pilot_last <= pilot_index == 6'(PILOTS - 1);
   end
 
   // v = (W Y) >>> 12
@@ -172,8 +210,8 @@ module ce_phase #(
     .clk(clk),
     .a_re(pilot_weight[15:0]),
     .a_im(pilot_weight[31:16]),
-    .b_re(bt_data[9:0]),
-    .b_im(bt_data[19:10]),
+    .b_re(sample[9:0]),
+    .b_im(sample[19:10]),
     .out_re(v_re),
     .out_im(v_im)
   );
@@ -189,14 +227,14 @@ module ce_phase #(
   logic negative;
   logic corr_done;
 
-  assign negative = pilot_negative[2];
-  assign base_re = pilot_first[2] ? '0 : corr_re;
-  assign base_im = pilot_first[2] ? '0 : corr_im;
+  assign negative = pilot_negative;
+  assign base_re = pilot_first ? '0 : corr_re;
+  assign base_im = pilot_first ? '0 : corr_im;
   assign ext_re = CW'(v_re);
   assign ext_im = CW'(v_im);
 
   always_ff @(posedge clk) begin
-    if (pilot_valid[2]) begin
+    if (pilot_valid) begin
       corr_re <= base_re + (negative ? ~ext_re : ext_re) + (negative ? ~ext_im : ext_im)
                  + CW'({negative, 1'b0});
       corr_im <= base_im + (negative ? ext_re : ext_im) + ~(negative ? ext_im : ext_re) + CW'(1);
@@ -207,7 +245,7 @@ module ce_phase #(
     if (rst) begin
       corr_done <= 1'b0;
     end else begin
-      corr_done <= pilot_valid[2] && pilot_last[2];
+      corr_done <= pilot_valid && pilot_last;
     end
   end
 
@@ -312,25 +350,35 @@ module ce_phase #(
   // Angles. A pilot angle starts at the block's last pilot and a refinement
   // angle at the end of pass 1. The input runs at most one block ahead of the
   // slots, so the two are always a few hundred cycles apart and share one CORDIC.
-  // Its last stage is the phase update below.
   logic angle_valid;
-  logic angle_up;
-  logic [15:0] angle_if_up;
-  logic [15:0] angle_if_down;
+  logic [15:0] angle;
   logic angle_refine;
   logic theta_valid;
   logic delta_valid;
+
+  // The operand select is a flop of its own, set with acc_done and cleared
+  // with corr_done. It is right whenever the CORDIC takes an input and has no
+  // other load.
+  logic from_acc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      from_acc <= 1'b0;
+    end else if (total_valid && total_last) begin
+      from_acc <= 1'b1;
+    end else if (pilot_valid && pilot_last) begin
+      from_acc <= 1'b0;
+    end
+  end
 
   ce_cordic #(.WIDTH(AW)) u_cordic (
     .clk(clk),
     .rst(rst),
     .in_valid(corr_done | acc_done),
-    .in_x(acc_done ? acc_re : AW'(corr_re)),
-    .in_y(acc_done ? acc_im : AW'(corr_im)),
+    .in_x(from_acc ? acc_re : AW'(corr_re)),
+    .in_y(from_acc ? acc_im : AW'(corr_im)),
     .out_valid(angle_valid),
-    .out_up(angle_up),
-    .out_angle_up(angle_if_up),
-    .out_angle_down(angle_if_down)
+    .out_angle(angle)
   );
 
   always_ff @(posedge clk) begin
@@ -358,13 +406,11 @@ module ce_phase #(
   logic [15:0] theta_last;
   logic [15:0] phi_kept;
   logic [15:0] theta_kept;
-  logic [15:0] phi_base;
-  logic [15:0] add_up;
-  logic [15:0] add_down;
-  logic [15:0] sum_up;
-  logic [15:0] sum_down;
+  logic [2:0][15:0] sum_terms;
+  logic [1:0][15:0] sum_rows;
+  logic [15:0] pilot_sum;
+  logic [15:0] refine_sum;
   logic [15:0] phi_sum;
-  logic [15:0] theta;
   logic [15:0] rot_phase;
   logic rot_phase_valid;
   logic rot_phase_r2;
@@ -398,14 +444,25 @@ module ce_phase #(
     end
   end
 
-  // Both sums beside the last CORDIC stage, picked by the sign of its step
-  assign phi_base = fire_refine ? phi : phi - theta_last;
-  assign add_up = (fire_refine && !refine_slot) ? 16'd0 : angle_if_up;
-  assign add_down = (fire_refine && !refine_slot) ? 16'd0 : angle_if_down;
-  assign sum_up = phi_base + add_up;
-  assign sum_down = phi_base + add_down;
-  assign phi_sum = angle_up ? sum_up : sum_down;
-  assign theta = angle_up ? angle_if_up : angle_if_down;
+  // New phase. The pilot update phi + theta - theta_last is taken as
+  // phi + theta + ~theta_last + 1, reduced to two rows, and the carry in goes
+  // into the free low bit of the carry row. The refinement sum is formed beside
+  // it, so the kind of angle only picks between finished sums.
+  assign sum_terms = {~theta_last, angle, phi};
+
+  ce_csa #(.IN_ROWS(3), .OUT_ROWS(2), .WIDTH(16)) u_phase_sum (
+    .in_rows(sum_terms),
+    .out_rows(sum_rows)
+  );
+
+  assign pilot_sum = sum_rows[0] + (sum_rows[1] | 16'd1);
+  assign refine_sum = phi + angle;
+
+  // An and-or pick, so synthesis does not fold the two adders back into one
+  // behind a mux
+  assign phi_sum = ({16{!angle_refine}} & pilot_sum)
+                 | ({16{angle_refine && refine_slot}} & refine_sum)
+                 | ({16{angle_refine && !refine_slot}} & phi);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -423,7 +480,7 @@ module ce_phase #(
       end else if (fire_refine || fire_pilot) begin
         phi <= phi_sum;
         if (fire_pilot) begin
-          theta_last <= theta;
+          theta_last <= angle;
         end
       end
       if (fire_pilot) begin
@@ -581,7 +638,7 @@ module ce_phase #(
         else $error("last pilot before the previous pilot update was settled");
       assert (!(capture && tw_m[8:3] != 6'd0 && tw_m[8:3] != captured + 6'd1))
         else $error("pilot weights out of order");
-      assert (!(pilot_beat && pending != 6'd0))
+      assert (!(pilot_beat && (pending != 6'd0 || !settled)))
         else $error("pilot while its training weights are still arriving");
       assert (!(corr_done && acc_done))
         else $error("pilot and refinement angles started together");

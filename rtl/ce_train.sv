@@ -215,28 +215,43 @@ module ce_train #(
     logic signed [9:0]  sample_q;
     logic               sign_i;
     logic               sign_q;
-    logic signed [11:0] term_ii;
-    logic signed [11:0] term_qq;
-    logic signed [11:0] term_iq;
-    logic signed [11:0] term_qi;
 
     assign sample_i = bt_data[20*c+9:20*c];
     assign sample_q = bt_data[20*c+19:20*c+10];
     assign sign_i = sign_bits[2*c];
     assign sign_q = sign_bits[2*c+1];
 
-    // LS estimate, with the Q part negated for conj(H)
-    assign term_ii = sign_i ? -12'(sample_i) : 12'(sample_i);
-    assign term_qq = sign_q ? -12'(sample_q) : 12'(sample_q);
-    assign term_iq = sign_q ? -12'(sample_i) : 12'(sample_i);
-    assign term_qi = sign_i ? 12'(sample_q) : -12'(sample_q);
+    // LS estimate, with the Q part negated for conj(H). The four signed sums
+    // are formed from the samples alone and the training signs pick among
+    // them, because the signs come late from the first-beat flag.
+    logic signed [11:0] sum;
+    logic signed [11:0] difference;
+    logic signed [11:0] sum_negated;
+    logic signed [11:0] difference_negated;
+    logic signed [11:0] est_i_next;
+    logic signed [11:0] est_q_next;
+
+    assign sum = 12'(sample_i) + 12'(sample_q);
+    assign difference = 12'(sample_i) - 12'(sample_q);
+    assign sum_negated = -12'(sample_i) - 12'(sample_q);
+    assign difference_negated = 12'(sample_q) - 12'(sample_i);
+
+    // An and-or pick, so synthesis does not fold the adders behind a mux
+    assign est_i_next = ({12{!sign_i && !sign_q}} & sum)
+                      | ({12{!sign_i && sign_q}} & difference)
+                      | ({12{sign_i && !sign_q}} & difference_negated)
+                      | ({12{sign_i && sign_q}} & sum_negated);
+    assign est_q_next = ({12{!sign_i && !sign_q}} & difference)
+                      | ({12{!sign_i && sign_q}} & sum_negated)
+                      | ({12{sign_i && !sign_q}} & sum)
+                      | ({12{sign_i && sign_q}} & difference_negated);
 
     logic signed [11:0] est_i [1:RECIP_OUT];
     logic signed [11:0] est_q [1:RECIP_OUT];
 
     always_ff @(posedge gclk) begin
-      est_i[1] <= term_ii + term_qq;
-      est_q[1] <= term_iq + term_qi;
+      est_i[1] <= est_i_next;
+      est_q[1] <= est_q_next;
       for (int k = 2; k <= RECIP_OUT; k++) begin
         est_i[k] <= est_i[k-1];
         est_q[k] <= est_q[k-1];

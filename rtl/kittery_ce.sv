@@ -44,25 +44,29 @@ module kittery_ce #(
 
   // Resets
   logic rst_core;
+  logic core_released;
   logic rst_dec;
   logic rst_p;
 
   ce_reset_sync u_rst_core (
     .clk         (clk_core),
     .rst_n_async (rst_core_n),
-    .rst         (rst_core)
+    .rst         (rst_core),
+    .released    (core_released)
   );
 
   ce_reset_sync u_rst_dec (
     .clk         (clk_dec),
     .rst_n_async (rst_dec_n),
-    .rst         (rst_dec)
+    .rst         (rst_dec),
+    .released    ()
   );
 
   ce_reset_sync u_rst_p (
     .clk         (pclk),
     .rst_n_async (presetn),
-    .rst         (rst_p)
+    .rst         (rst_p),
+    .released    ()
   );
 
   // Configuration and status
@@ -137,6 +141,7 @@ module kittery_ce #(
   ) u_input (
     .clk            (clk_core),
     .rst            (rst_core),
+    .released       (core_released),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -225,7 +230,8 @@ module kittery_ce #(
     .bt_train    (bt_train),
     .bt_half     (bt_half),
     .bt_m        (bt_m),
-    .bt_data     (bt_data),
+    .in_first    (in_first),
+    .in_data     (in_data[19:0]),
     .bt_abort    (bt_abort),
     .tw_valid    (tw_valid),
     .tw_m        (tw_m),
