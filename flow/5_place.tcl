@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 load_stage 4_pdn.odb
 set db [ord::get_db]
@@ -76,8 +77,8 @@ write_db $pnr_dir/5_1_global_place.odb
 
 # Scan twins
 # No ASAP7 scan flop is a drop-in master for DFFHQN, so each flop is rebuilt as SDFH with
-# its name, nets, spot and region. Until the chains are stitched, SE follows scan_en and
-# SI takes the flop's own QN, so every new pin is driven and timed.
+# its name, nets, spot and region, and SE on scan_en. Synchronizer first stages stay plain
+# flops. scan_stitch then connects every SI and writes the chain table.
 set scan_port [$block findBTerm scan_en]
 set scan_net [$scan_port getNet]
 if {$scan_net eq "NULL"} {
@@ -87,6 +88,9 @@ if {$scan_net eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> drive vt]} {
+    continue
+  }
+  if {[scan_exclusion $inst] ne ""} {
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -107,9 +111,6 @@ foreach inst [$block getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SE] connect $scan_net
-  if {[dict exists $nets QN]} {
-    [$flop findITerm SI] connect [dict get $nets QN]
-  }
   $flop setOrient $orient
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
@@ -118,8 +119,16 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-utl::info FLW 31 "$swapped flops swapped for scan twins; chains are not stitched yet."
+utl::info FLW 31 "$swapped flops swapped for scan twins."
+scan_stitch
 global_connect
+
+# Design rules
+# Slew, capacitance and fanout are mended before legalization, so that the placed netlist
+# carries the buffers that timing is judged with. The buffers join the region they land in.
+estimate_parasitics -placement
+repair_design
+join_regions
 
 # Detailed placement
 detailed_placement
@@ -128,4 +137,4 @@ check_placement -verbose
 check_constraints
 
 write_db $pnr_dir/5_place.odb
-stage_report 5_place 1 1
+stage_report 5_place 1 0
