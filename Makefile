@@ -18,6 +18,9 @@ TESTS := $(BUILD)/check_floorplan
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC ?= constraints/kittery_ce_func.sdc
 CONFIG := signoff/kittery_ce.toml
+# The tree is built to the intended offsets only, so achieved figures written back into the
+# table do not start it again.
+SCHEDULE = $(shell cut -d, -f1-3 constraints/skew_schedule.csv | sha256sum | cut -c1-16)
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line.
 # DFFHQx4 has no scan twin, which leaves every flop a DFFHQN.
@@ -30,7 +33,8 @@ OPENROAD := env BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PYTHON_EXE=$(PYTHON_EXE) \
   openroad -exit -no_init -threads $(NUM_CORES)
 TIMES := $(BUILD)/times.txt
 
-.PHONY: all synth floorplan macros pdn place check-floorplan check-floorplan-bad early bench signoff ci FORCE
+.PHONY: all synth floorplan macros pdn place cts repair grt route eco final gds check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
+  check-cells check-cells-bad early bench signoff ci FORCE
 all: place
 
 # Content stamps
@@ -71,7 +75,7 @@ $(STAMPS)/macros: $(PNR)/2_floorplan.odb FORCE
 $(STAMPS)/pdn: $(PNR)/3_macros.odb FORCE
 	$(call stamp,flow/common.tcl flow/4_pdn.tcl $(PNR)/3_macros.odb $(SDC),$(NUM_CORES))
 $(STAMPS)/place: $(PNR)/4_pdn.odb FORCE
-	$(call stamp,flow/common.tcl flow/5_place.tcl $(PNR)/4_pdn.odb $(SDC),$(NUM_CORES))
+	$(call stamp,flow/common.tcl flow/scan.tcl flow/5_place.tcl $(PNR)/4_pdn.odb $(SDC),$(NUM_CORES))
 
 $(PNR)/2_floorplan.odb: $(STAMPS)/floorplan
 $(PNR)/3_macros.odb: $(STAMPS)/macros
@@ -82,10 +86,56 @@ $(PNR)/%.odb:
 	$(call timed,$*,$(OPENROAD) flow/$*.tcl > $(PNR)/$*.log 2>&1 || { tail -30 $(PNR)/$*.log; exit 1; })
 	@cat $(PNR)/$*.rpt
 
+$(STAMPS)/6_cts: $(PNR)/5_place.odb FORCE
+	$(call stamp,flow/common.tcl flow/6_cts.tcl $(PNR)/5_place.odb $(SDC),$(NUM_CORES) $(SCHEDULE))
+$(STAMPS)/7_repair: $(PNR)/6_cts.odb FORCE
+	$(call stamp,flow/common.tcl flow/7_repair.tcl $(PNR)/6_cts.odb $(SDC),$(NUM_CORES))
+$(STAMPS)/8_grt: $(PNR)/7_repair.odb FORCE
+	$(call stamp,flow/common.tcl flow/8_grt.tcl $(PNR)/7_repair.odb $(SDC),$(NUM_CORES))
+$(STAMPS)/9_route: $(PNR)/8_grt.odb FORCE
+	$(call stamp,flow/common.tcl flow/9_route.tcl $(PNR)/8_grt.odb $(SDC),$(NUM_CORES))
+$(STAMPS)/10_eco: $(PNR)/9_route.odb FORCE
+	$(call stamp,flow/common.tcl flow/10_eco.tcl $(PNR)/9_route.odb $(SDC),$(NUM_CORES))
+$(STAMPS)/11_final: $(PNR)/10_eco.odb FORCE
+	$(call stamp,flow/common.tcl flow/11_final.tcl $(PNR)/10_eco.odb $(SDC),$(NUM_CORES))
+
+$(PNR)/6_cts.odb: $(STAMPS)/6_cts
+$(PNR)/7_repair.odb: $(STAMPS)/7_repair
+$(PNR)/8_grt.odb: $(STAMPS)/8_grt
+$(PNR)/9_route.odb: $(STAMPS)/9_route
+$(PNR)/10_eco.odb: $(STAMPS)/10_eco
+$(PNR)/11_final.odb: $(STAMPS)/11_final
+
 floorplan: $(PNR)/2_floorplan.odb
 macros: $(PNR)/3_macros.odb
 pdn: $(PNR)/4_pdn.odb
 place: $(PNR)/5_place.odb
+cts: $(PNR)/6_cts.odb
+repair: $(PNR)/7_repair.odb
+grt: $(PNR)/8_grt.odb
+route: $(PNR)/9_route.odb
+eco: $(PNR)/10_eco.odb
+final: $(PNR)/11_final.odb
+
+# GDS
+# The kit's KLayout technology is written with LEF paths relative to the DEF's folder, since
+# a DEF streamed with paths from elsewhere loses its vias with only a warning. The macros
+# have no layout of their own and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR)/11_final.gds: $(PNR)/11_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PNR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(PNR)
+	$(call timed,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kittery_ce \
+	  -rd in_def=$(PNR)/11_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(PNR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(PNR)/11_gds.log 2>&1 || { tail -20 $(PNR)/11_gds.log; exit 1; })
+
+gds: $(PNR)/11_final.gds
 
 # Checks
 check-floorplan: $(PNR)/5_place.odb
@@ -105,16 +155,117 @@ check-floorplan-bad: $(PNR)/5_place.odb
 	grep "^FAIL" $(TESTS)/check_turned_macro.log
 	@echo "check_floorplan failed on the turned macro, as it must"
 
+# Clock and cell targets of the final layout
+FINAL_DB ?= $(PNR)/11_final.odb
+SPEF_SS ?= $(PNR)/11_final.spef
+SPEF_FF ?= $(PNR)/11_final.spef
+FLOORPLAN_DB ?= $(PNR)/2_floorplan.odb
+UPDATE_SCHEDULE ?= 0
+CHECKS := $(BUILD)/checks
+CHECK_ENV := env BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) FINAL_DB=$(FINAL_DB) SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) \
+  FLOORPLAN_DB=$(FLOORPLAN_DB) UPDATE_SCHEDULE=0
+CHECK_TOOL := openroad -exit -no_init -threads 4
+
+check-clocks: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
+	$(CHECK_ENV) UPDATE_SCHEDULE=$(UPDATE_SCHEDULE) $(CHECK_TOOL) scripts/check_clocks.tcl
+
+check-cells: $(FINAL_DB) $(FLOORPLAN_DB)
+	$(CHECK_ENV) $(CHECK_TOOL) scripts/check_cells.tcl
+
+# A copy of the final layout whose last clock buffers above a west port register and a
+# spectrum bank are delay cells must fail the insertion, port and skew targets. The check
+# must also fail with no FF parasitics file, and with one that holds a single net.
+CHECK_BAD_ENV := $(CHECK_ENV) SCHEDULE_REPORT=$(CHECKS)/skew_schedule.csv SINK_REPORT=$(CHECKS)/clock_sinks.csv
+check-clocks-bad: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) BAD_DB=$(CHECKS)/slow_clock_branch.odb $(CHECK_TOOL) tests/cases/slow_clock_branch.tcl \
+	  > $(CHECKS)/slow_clock_branch.log 2>&1
+	if $(CHECK_BAD_ENV) FINAL_DB=$(CHECKS)/slow_clock_branch.odb \
+	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_slow_clock_branch.log 2>&1; then \
+	  echo "check_clocks passed a slow clock branch"; exit 1; \
+	fi
+	grep -q "^FAIL  clk_core latest sink arrival" $(CHECKS)/check_slow_clock_branch.log
+	grep -q "^FAIL  clk_core port registers" $(CHECKS)/check_slow_clock_branch.log
+	grep -q "^FAIL  clk_core skew outside the schedule" $(CHECKS)/check_slow_clock_branch.log
+	grep "^FAIL" $(CHECKS)/check_slow_clock_branch.log
+	if $(CHECK_BAD_ENV) SPEF_FF=$(CHECKS)/no_such.spef \
+	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_no_spef.log 2>&1; then \
+	  echo "check_clocks passed without FF parasitics"; exit 1; \
+	fi
+	grep "^FAIL  input .*no_such.spef is missing" $(CHECKS)/check_no_spef.log
+	awk '/^\*D_NET/ {nets++} nets < 2' $(SPEF_FF) > $(CHECKS)/one_net.spef
+	if $(CHECK_BAD_ENV) SPEF_FF=$(CHECKS)/one_net.spef \
+	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_one_net.log 2>&1; then \
+	  echo "check_clocks passed with FF parasitics of a single net"; exit 1; \
+	fi
+	grep "^FAIL  .* clock nets without parasitics at ff" $(CHECKS)/check_one_net.log
+	@echo "check_clocks failed on the slow clock branch and on missing FF parasitics, as it must"
+
+# Hold buffers ahead of most flops and every second cell in SLVT must fail the cell mix,
+# and a floorplan with a fifth of its cells taken out must fail the starting utilization.
+check-cells-bad: $(FINAL_DB) $(FLOORPLAN_DB)
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) BAD_DB=$(CHECKS)/extra_hold_and_slvt.odb $(CHECK_TOOL) tests/cases/extra_hold_and_slvt.tcl \
+	  > $(CHECKS)/extra_hold_and_slvt.log 2>&1
+	$(CHECK_ENV) BAD_DB=$(CHECKS)/shrunk_netlist.odb $(CHECK_TOOL) tests/cases/shrunk_netlist.tcl > $(CHECKS)/shrunk_netlist.log 2>&1
+	if $(CHECK_ENV) FINAL_DB=$(CHECKS)/extra_hold_and_slvt.odb FLOORPLAN_DB=$(CHECKS)/shrunk_netlist.odb \
+	    $(CHECK_TOOL) scripts/check_cells.tcl > $(CHECKS)/check_bad_cells.log 2>&1; then \
+	  echo "check_cells passed the bad cell mix"; exit 1; \
+	fi
+	grep -q "^FAIL  hold buffers" $(CHECKS)/check_bad_cells.log
+	grep -q "^FAIL  SLVT" $(CHECKS)/check_bad_cells.log
+	grep -q "^FAIL  starting utilization" $(CHECKS)/check_bad_cells.log
+	grep "^FAIL" $(CHECKS)/check_bad_cells.log
+	@echo "check_cells failed on the extra hold buffers, the SLVT cells and the shrunk netlist, as it must"
+
+# Scan shift simulation
+SCAN_DB ?= $(PNR)/11_final.odb
+SCAN_NETLIST ?= $(PNR)/11_final.v
+SCAN_CHAINS ?= $(PNR)/scan_chains.csv
+SCAN_SIM := $(BUILD)/scan_sim
+
+$(PNR)/scan_chains.csv: $(PNR)/5_place.odb
+$(PNR)/11_final.v $(PNR)/11_final.spef: $(PNR)/11_final.odb
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call timed,scan_sim,tclsh scripts/scan_shift/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM)/good)
+
+# A netlist of the final database with one flop of chain 3 bypassed must fail the simulation
+# on that chain alone.
+scan-sim-bad: $(SCAN_DB) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_SIM)/bad
+	env SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) BAD_NETLIST=$(SCAN_SIM)/bad/bypassed.v \
+	  openroad -exit -no_init tests/cases/bypassed_scan_flop.tcl > $(SCAN_SIM)/bad/bypassed.log 2>&1
+	if tclsh scripts/scan_shift/scan_shift.tcl $(SCAN_SIM)/bad/bypassed.v $(SCAN_CHAINS) $(SCAN_SIM)/bad \
+	    > $(SCAN_SIM)/bad/scan_shift.log 2>&1; then \
+	  echo "scan_shift passed a bypassed flop"; exit 1; \
+	fi
+	length=$$(grep -c "^3," $(SCAN_CHAINS)); \
+	  grep -q "^FAIL  chain 3  clk_core  table $$length flops, stream shows $$((length - 1))," $(SCAN_SIM)/bad/scan_shift.log
+	test $$(grep -c "^PASS  chain" $(SCAN_SIM)/bad/scan_shift.log) -eq 9
+	grep "^FAIL" $(SCAN_SIM)/bad/scan_shift.log
+	@echo "scan_shift failed on the bypassed flop, as it must"
+
 early: $(PNR)/5_place.odb
 	signoff run $(CONFIG) --early $(PNR)/5_place.odb
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-signoff:
-	@echo "The stages after placement (scan, clock tree, routing, ECO, final) do not exist yet,"
-	@echo "so there is no routed database or GDS to sign off."
-	@exit 1
+# Full sign-off
+# Rebuilds everything to GDS, runs the sign-off command and records its figures, then the
+# project's own scripts with their bad-input cases. Every part runs even when one fails,
+# and the target fails if any did.
+OWN_CHECKS := scan-sim scan-sim-bad check-clocks check-clocks-bad check-cells check-cells-bad
+
+signoff: $(PNR)/11_final.gds
+	@failed=""; \
+	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
+	echo "Sign-off and the project's own checks passed"
 
 ci:
 	.ci/run

@@ -171,4 +171,8 @@ if {$scan_en_free} {
       }
     }
   }
+  # The enable only moves between shift and capture, which the shift mode times at the
+  # tester's 10 ns. Its setup at the functional period belongs to no mode, so the flow does
+  # not buffer for it, and only its hold is kept.
+  set_false_path -setup -from [get_ports scan_en]
 }

@@ -36,7 +36,11 @@ set min_clock_layer M4
 set spectrum_master fakeram7_256x32
 set weight_master fakeregfile_128x64
 
-proc read_views {{with_lef 1}} {
+# Corners
+# Placement times SS alone. From the clock tree on, SS and FF are loaded together, so that
+# hold is repaired at FF while setup is kept at SS. The macros have one typical view, which
+# serves both corners.
+proc read_views {{with_lef 1} {corners ss}} {
   global platform_dir vt_tags spectrum_master weight_master
   source $platform_dir/liberty_suppressions.tcl
   if {$with_lef} {
@@ -48,20 +52,28 @@ proc read_views {{with_lef 1}} {
     read_lef $platform_dir/lef/$weight_master.lef
   }
   set lib $platform_dir/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    read_liberty $lib/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  set multi [expr {[llength $corners] > 1}]
+  if {$multi} {
+    define_corners {*}$corners
   }
-  read_liberty $lib/$spectrum_master.lib
-  read_liberty $lib/$weight_master.lib
+  foreach corner $corners {
+    set tag [string toupper $corner]
+    set option [expr {$multi ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+      read_liberty {*}$option $lib/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty {*}$option $lib/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+      read_liberty {*}$option $lib/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$option $lib/$spectrum_master.lib
+    read_liberty {*}$option $lib/$weight_master.lib
+  }
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {corners ss}} {
   global pnr_dir
-  read_views 0
+  read_views 0 $corners
   read_db $pnr_dir/$odb
   read_constraints
 }
@@ -69,10 +81,11 @@ proc load_stage {odb} {
 # Constraints
 # Any warning while the SDC is read fails the stage, because a pattern that matches
 # nothing only warns in OpenSTA and would otherwise drop its constraint silently.
-proc read_constraints {} {
+proc read_constraints {{scan_en_free 0}} {
   global sdc_file platform_dir
-  # The placement stages time the functional mode, with scan_en held low by the SDC.
-  set ::env(SCAN_EN_FREE) 0
+  # Until the tree is built, scan_en is held low as in functional mode. From the tree on it
+  # is left free, so that repair also sees the shift paths' hold.
+  set ::env(SCAN_EN_FREE) $scan_en_free
   if {![file exists $sdc_file]} {
     utl::error FLW 1 "Constraints $sdc_file are missing."
   }
@@ -93,6 +106,59 @@ proc check_constraints {} {
   if {[regexp -line {^(\[WARNING STA-[0-9]+\]|Warning:).*$} $log]} {
     utl::error FLW 3 "check_setup found unconstrained or unclocked logic."
   }
+}
+
+# Units
+proc um {value} {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Regions
+# Every cell belongs to a lane strip's group or the north band's, and the legalizer keeps
+# cells of no group out of all of them. Buffers that the tree builder and repair add join
+# no group, so before each legalization they join the group under their spot.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach entry $boxes {
+      lassign $entry group x0 y0 x1 y1
+      set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+      set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+      set distance [expr {$dx + $dy}]
+      if {$distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $best addInst $inst
+      incr joined
+    }
+  }
+  utl::info FLW 5 "$joined new cells joined the group of their region."
 }
 
 # Areas in um2
@@ -175,7 +241,9 @@ proc timing_summary {report} {
   puts $report ""
 }
 
-proc stage_report {stage {congestion 0} {repair_estimate 0}} {
+# Stages up to placement time ideal clocks with placement parasitics. From the tree on, the
+# caller has set the parasitics (placement, global routes or extraction) and names them.
+proc stage_report {stage {congestion 0} {repair_estimate 0} {parasitics ""}} {
   global pnr_dir
   set placed [expr {[llength [[ord::get_db_block] getRows]] > 0}]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -184,7 +252,7 @@ proc stage_report {stage {congestion 0} {repair_estimate 0}} {
       break
     }
   }
-  if {$placed} {
+  if {$placed && $parasitics eq ""} {
     estimate_parasitics -placement
   }
   set areas [area_summary]
@@ -197,19 +265,28 @@ proc stage_report {stage {congestion 0} {repair_estimate 0}} {
   puts $report [format "Macros           %10.1f um2" [dict get $areas macros]]
   puts $report [format "Utilization      %10.2f %%" [utilization]]
   puts $report ""
-  if {$placed} {
+  if {$parasitics ne ""} {
+    puts $report "Setup at SS and hold at FF, functional mode with scan_en free, propagated clocks, $parasitics"
+  } elseif {$placed} {
     puts $report "Setup at SS, functional mode, ideal clocks, placement parasitics"
   } else {
     puts $report "Setup at SS, functional mode, ideal clocks, no wire parasitics (cells not placed)"
   }
   timing_summary $report
+  if {$parasitics ne ""} {
+    puts $report [format "Hold WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+      [sta::endpoint_violation_count min]]
+    puts $report ""
+    report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1 > $pnr_dir/$stage.worst_hold.rpt
+  }
   report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $pnr_dir/$stage.worst_path.rpt
   stage_picture $stage
   if {$congestion} {
     puts $report "Global route congestion"
     puts $report [congestion_summary]
     puts $report ""
-  } else {
+  } elseif {$parasitics eq ""} {
     puts $report "Congestion is measured from placement on."
     puts $report ""
   }

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/kittery_ce.v"
-odb = "build/pnr/10_final.odb"
-gds = "build/pnr/10_final.gds"
+odb = "build/pnr/11_final.odb"
+gds = "build/pnr/11_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views 0 {ss ff}
+read_db $pnr_dir/10_eco.odb
+set ::clock_tree_built 1
+read_constraints 1
+
+# Fill
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $pnr_dir/11_final.odb
+write_def $pnr_dir/11_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $pnr_dir/11_final.v
+write_abstract_lef -bloat_occupied_layers $pnr_dir/11_final.lef
+
+# Parasitics and final timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/11_final.spef
+read_spef -corner ss $pnr_dir/11_final.spef
+read_spef -corner ff $pnr_dir/11_final.spef
+report_clock_latency > $pnr_dir/11_final.latency.rpt
+stage_report 11_final 0 0 "extracted parasitics"

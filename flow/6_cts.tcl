@@ -1,0 +1,410 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views 0 {ss ff}
+read_db $pnr_dir/5_place.odb
+read_constraints 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# Clock wires are planned on M5, whose resistance is well under the platform's clock estimate.
+set_wire_rc -clock -layer M5
+
+# Clock cells
+# The tree is SLVT, which takes about 15% off the insertion at SS for a share of cells well
+# under one percent. The delay chains that balance it stay LVT.
+set root_master BUFx16f_ASAP7_75t_SL
+set tap_master BUFx12f_ASAP7_75t_SL
+set gate_master ICGx4_ASAP7_75t_SL
+set delay_master BUFx2_ASAP7_75t_L
+set tree_masters {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Helpers
+proc net_of_port {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 40 "Clock port $port has no net."
+  }
+  return $net
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_at $inst $x $y
+  return $inst
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [$master isSequential]}
+}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# STA pins by their database names, which escape brackets
+proc sta_pins {names} {
+  lmap name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 47 "Pin $name is not in the timing graph."
+    }
+    set pin
+  }
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) > 1e6} {
+      utl::error FLW 46 "No clock arrives at [get_full_name $pin]."
+    }
+    set total [expr {$total + $arrival}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Register clock pins below a clock net, through clock gates
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend pins {*}[register_clock_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_register $inst]} {
+      lappend pins [$iterm getName]
+    }
+  }
+  return $pins
+}
+
+proc branch_of {inst} {
+  regsub -all {\\} [$inst getName] {} name
+  if {[regexp {^g_lane\[([0-9]+)\]} $name -> lane]} {
+    return lane$lane
+  }
+  return [lindex [split $name /] 0]
+}
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + [um $ix]}]
+    set y [expr {$y + [um $iy]}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# Macro clock pins
+# The tree builder would put the macros on a tree of their own, clocked well before the
+# registers. They come off the clock nets here and are hung on delay chains below.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[lsearch {clk wclk rclk} $pin] < 0} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend macro_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 41 "[llength $macro_pins] macro clock pins taken off the clock nets."
+
+# Clock gates
+# The RTL's gates are the smallest RVT ones. Each drives a tree of over a thousand registers,
+# so it becomes an SLVT gate of four times the drive, with the same function and pins.
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    $inst swapMaster [$db findMaster $gate_master]
+  }
+}
+
+# clk_core trunk
+# The trunk runs east to west along the top of the lane strips. The root buffer sits where
+# the trunk meets the line down from the clock pin, and each strip and each shared unit gets
+# a tap buffer on the trunk, above its sinks. A tap drives its unit's clock gates directly,
+# and a buffer of its own for the unit's free-running registers, so that the gated and the
+# free trees start level and are balanced apart.
+set lane_region [[$block findGroup lane0] getRegion]
+set trunk_y [expr {[um [[lindex [$lane_region getBoundaries] 0] yMax]] + 0.27}]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set clock_port [$block findBTerm clk_core]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+set core_net [net_of_port clk_core]
+set branch_sinks {}
+foreach iterm [$core_net getITerms] {
+  dict lappend branch_sinks [branch_of [$iterm getInst]] $iterm
+}
+set trunk_net [odb::dbNet_create $block clk_core_trunk]
+$trunk_net setSigType CLOCK
+new_buffer $root_master clk_core_root $core_net $trunk_net $root_x $trunk_y
+
+# Balance groups: the pin that starts each group, and the register clock pins below it
+set groups {}
+set tree_nets {}
+dict for {branch sinks} $branch_sinks {
+  set tap_net [odb::dbNet_create $block clk_core_$branch]
+  $tap_net setSigType CLOCK
+  lassign [centroid $sinks] x y
+  if {[string match lane* $branch]} {
+    set box [lindex [[[$block findGroup $branch] getRegion] getBoundaries] 0]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  }
+  set x [expr {min(max($x, $core_x0 + 2), $core_x1 - 4)}]
+  new_buffer $tap_master clk_core_tap_$branch $trunk_net $tap_net $x $trunk_y
+
+  set free {}
+  foreach iterm $sinks {
+    $iterm disconnect
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      $iterm connect $tap_net
+      set gated_net [[$inst findITerm GCLK] getNet]
+      dict set groups [$inst getName] [list $iterm [sta_pins [register_clock_pins $gated_net]]]
+      lappend tree_nets [$gated_net getName]
+    } else {
+      lappend free $iterm
+    }
+  }
+  if {[llength $free] > 0} {
+    set free_net [odb::dbNet_create $block clk_core_${branch}_free]
+    $free_net setSigType CLOCK
+    foreach iterm $free {
+      $iterm connect $free_net
+    }
+    set buffer [new_buffer $tap_master clk_core_free_$branch $tap_net $free_net $x $trunk_y]
+    dict set groups clk_core_free_$branch [list [$buffer findITerm A] [sta_pins [register_clock_pins $free_net]]]
+    lappend tree_nets [$free_net getName]
+  }
+  utl::info FLW 42 [format "Branch %s: tap at (%.1f, %.1f), %d sinks, %d free-running." $branch $x $trunk_y \
+    [llength $sinks] [llength $free]]
+}
+
+set dec_registers [sta_pins [register_clock_pins [net_of_port clk_dec]]]
+
+# Trees below the taps
+# Every gated and free net of clk_core gets a tree. clk_dec and pclk have small trees of
+# their own from their pins.
+lappend tree_nets clk_dec pclk
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    set gated [[[$inst findITerm GCLK] getNet] getName]
+    if {[lsearch -exact $tree_nets $gated] < 0} {
+      lappend tree_nets $gated
+    }
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_master -buf_list $tree_masters \
+  -sink_clustering_enable -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Group balance
+# The groups differ in depth and size, so each one that is early against the latest is
+# delayed by a chain of small buffers ahead of its gate or free buffer. A buffer is added
+# only while the group is short by more than half a buffer's delay, so none overtakes the
+# latest.
+set half_step 12.0
+proc group_means {} {
+  global groups
+  set means {}
+  dict for {name group} $groups {
+    dict set means $name [mean_arrival [lindex $group 1]]
+  }
+  return $means
+}
+
+set means [group_means]
+dict for {name mean} $means {
+  utl::info FLW 48 [format "Group %s: mean register arrival %.1f ps from the tree alone." $name $mean]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set chain_count {}
+for {set round 0} {$round < 24} {incr round} {
+  set short 0
+  dict for {name mean} $means {
+    if {$latest - $mean <= $half_step} {
+      continue
+    }
+    set start [lindex [dict get $groups $name] 0]
+    set input [$start getNet]
+    set count [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]
+    regsub -all {[^A-Za-z0-9_]+} $name _ label
+    set net [odb::dbNet_create $block clk_core_delay_${label}_$count]
+    $net setSigType CLOCK
+    $start disconnect
+    $start connect $net
+    lassign [[$start getInst] getLocation] x y
+    new_buffer $delay_master clk_core_delay_${label}_$count $input $net [um $x] [um $y]
+    dict set chain_count $name [incr count]
+    incr short
+  }
+  if {$short == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set means [group_means]
+}
+dict for {name mean} $means {
+  utl::info FLW 43 [format "Group %s: mean register arrival %.1f ps, %d delay buffers." $name $mean \
+    [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]]
+}
+
+# Scheduled groups
+# Each macro column hangs on a chain of small buffers from its branch's tap net, and the
+# chain grows until the group's mean arrival lies at its scheduled offset from the mean
+# register arrival of its clock. The offsets are those of constraints/skew_schedule.csv.
+set schedule {}
+set table [open $root/constraints/skew_schedule.csv]
+foreach line [split [read $table] "\n"] {
+  if {[string match #* $line] || [string match group,* $line] || $line eq ""} {
+    continue
+  }
+  lassign [split $line ,] group sinks intended
+  dict set schedule $group [list $sinks $intended]
+}
+close $table
+
+proc schedule_group {name pin} {
+  global schedule
+  regsub -all {\\} $name {} plain
+  dict for {group entry} $schedule {
+    foreach pattern [lindex $entry 0] {
+      if {[string match $pattern $plain/$pin]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+set core_registers {}
+dict for {name group} $groups {
+  lappend core_registers {*}[lindex $group 1]
+}
+
+# Macro columns: a lane's spectrum pair, a lane's weight pair, each FIFO side
+set columns {}
+foreach entry $macro_pins {
+  lassign $entry iterm clock
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set group [schedule_group [$inst getName] $pin]
+  if {$clock eq "clk_dec"} {
+    set offset 0.0
+    set key fifo_rclk
+    set source [net_of_port clk_dec]
+  } elseif {$group ne ""} {
+    set offset [lindex [dict get $schedule $group] 1]
+    set branch [branch_of $inst]
+    set key ${group}_$branch
+    set source [$block findNet clk_core_$branch]
+  } else {
+    utl::error FLW 44 "Macro pin [$iterm getName] on $clock is in no scheduled group."
+  }
+  set pins [expr {[dict exists $columns $key pins] ? [dict get $columns $key pins] : {}}]
+  dict set columns $key offset $offset
+  dict set columns $key clock $clock
+  dict set columns $key source $source
+  dict set columns $key pins [linsert $pins end $iterm]
+}
+
+dict for {key column} $columns {
+  set net [odb::dbNet_create $block clk_macro_$key]
+  $net setSigType CLOCK
+  foreach iterm [dict get $column pins] {
+    $iterm connect $net
+  }
+  lassign [centroid [dict get $column pins]] x y
+  new_buffer $tap_master clk_macro_$key [dict get $column source] $net $x $y
+  dict set columns $key length 0
+  set names {}
+  foreach iterm [dict get $column pins] {
+    lappend names [$iterm getName]
+  }
+  dict set columns $key sta_pins [sta_pins $names]
+}
+estimate_parasitics -placement
+
+proc column_error {column} {
+  global core_registers dec_registers
+  set registers [expr {[dict get $column clock] eq "clk_dec" ? $dec_registers : $core_registers}]
+  set target [expr {[mean_arrival $registers] + [dict get $column offset]}]
+  expr {$target - [mean_arrival [dict get $column sta_pins]]}
+}
+
+for {set round 0} {$round < 24} {incr round} {
+  set short 0
+  dict for {key column} $columns {
+    if {[column_error $column] <= $half_step} {
+      continue
+    }
+    set driver [$block findInst clk_macro_$key]
+    set input [[$driver findITerm A] getNet]
+    set length [dict get $column length]
+    set net [odb::dbNet_create $block clk_macro_delay_${key}_$length]
+    $net setSigType CLOCK
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+    lassign [$driver getLocation] x y
+    new_buffer $delay_master clk_macro_delay_${key}_$length $input $net [um $x] [um $y]
+    dict set columns $key length [incr length]
+    incr short
+  }
+  if {$short == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {key column} $columns {
+  utl::info FLW 45 [format "Macro column %s: %.1f ps from its target, %d delay buffers." $key \
+    [expr {-[column_error $column]}] [dict get $column length]]
+}
+
+foreach entry $macro_pins {
+  set iterm [lindex $entry 0]
+  if {[$iterm getNet] eq "NULL"} {
+    utl::error FLW 49 "Macro clock pin [$iterm getName] was left unconnected."
+  }
+}
+
+# Legal positions for the new buffers
+join_regions
+detailed_placement
+check_placement -verbose
+write_db $pnr_dir/6_cts.odb
+
+# Report
+# The SDC is read again with the tree built, so that clocks propagate and the port budgets
+# count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints 1
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_latency -scenes ss > $pnr_dir/6_cts.latency.rpt
+stage_report 6_cts 0 0 "placement parasitics"
+
