@@ -154,6 +154,15 @@ check-floorplan-bad: $(PNR)/5_place.odb
 	grep -q "^FAIL  lane 2 spectrum pins face east" $(TESTS)/check_turned_macro.log
 	grep "^FAIL" $(TESTS)/check_turned_macro.log
 	@echo "check_floorplan failed on the turned macro, as it must"
+	env SCAN_DB=$(PNR)/5_place.odb SCAN_CHAINS=$(PNR)/scan_chains.csv BAD_DB=$(TESTS)/bypassed_flop.odb \
+	  openroad -exit -no_init tests/cases/bypassed_scan_flop.tcl > $(TESTS)/bypassed_flop.log 2>&1
+	if env FLOORPLAN_DB=$(TESTS)/bypassed_flop.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > $(TESTS)/check_bypassed_flop.log 2>&1; then \
+	  echo "check_floorplan passed a chain with a bypassed flop"; exit 1; \
+	fi
+	grep -q "^FAIL  every scan flop in a chain (1 outside)" $(TESTS)/check_bypassed_flop.log
+	grep "^FAIL" $(TESTS)/check_bypassed_flop.log
+	@echo "check_floorplan failed on the bypassed scan flop, as it must"
 
 # Clock and cell targets of the final layout
 FINAL_DB ?= $(PNR)/11_final.odb

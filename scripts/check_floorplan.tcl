@@ -323,29 +323,108 @@ foreach net [$block getNets] {
 verdict [expr {$high == 0}] "no wire above $top_signal_layer ($high found)"
 
 # Scan
-# Every flop must be a scan flop or have one as its twin. The asynchronous flops of the
-# reset synchronizers have no twin and stay out of the chains. The chains are not
-# stitched yet: until the scan stage, SE follows scan_en and SI takes the flop's own QN.
-set scan 0
-set twin_capable 0
-set reset_flops 0
+# Every flop is a scan flop except synchronizer first stages and the asynchronous flops of
+# the reset synchronizers. Each chain is walked back from its scan_out pin through SI pins,
+# past any buffers that repair put on the scan wires, to its scan_in pin. Chains 0 to 7 are
+# equal within one flop, and every scan flop lies in exactly one chain with SE on scan_en.
+set scan_flops {}
+set kept_out 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   regsub -all {\\} [$inst getName] {} name
   if {[string match SDFH* $master]} {
-    incr scan
-  } elseif {[string match DFFHQN* $master]} {
-    incr twin_capable
+    dict set scan_flops [$inst getName] 0
+  } elseif {[string match DFFHQN* $master] && [regexp {/u_[a-z_]*sync/stage1} $name]} {
+    incr kept_out
   } elseif {[regexp {^(DFFASRHQN|ASYNC_DFFH)} $master] && [regexp {^u_rst_[a-z]+/} $name]} {
-    incr reset_flops
+    incr kept_out
   } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} {
     lappend plain "$name ($master)"
   }
 }
 verdict [expr {[llength $plain] == 0}] \
-  "flops: $scan scan, $twin_capable awaiting their twin, $reset_flops in reset synchronizers, [llength $plain] without a twin [lrange $plain 0 4]"
-puts "note  scan chains are not stitched yet"
+  "flops: [dict size $scan_flops] scan, $kept_out synchronizer stages kept out, [llength $plain] others [lrange $plain 0 4]"
+
+proc chain_driver {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return $inst
+  }
+  return ""
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set lengths {}
+set broken {}
+for {set chain 0} {$chain < 10} {incr chain} {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set length 0
+  set flop [chain_driver $out_net]
+  while {$flop ne "" && [dict exists $scan_flops [$flop getName]]} {
+    if {[dict get $scan_flops [$flop getName]] != 0} {
+      lappend broken "chain $chain meets [$flop getName] twice"
+      break
+    }
+    dict set scan_flops [$flop getName] [expr {$chain + 1}]
+    if {[[$flop findITerm SE] getNet] ne $scan_enable} {
+      lappend broken "[$flop getName] SE is off scan_en"
+    }
+    incr length
+    set si_net [[$flop findITerm SI] getNet]
+    set flop [chain_driver $si_net]
+  }
+  set head_ok 0
+  if {$length > 0} {
+    set net $si_net
+    while {$net ne "NULL"} {
+      if {$net eq $in_net} {
+        set head_ok 1
+        break
+      }
+      set driver [chain_driver $net]
+      if {$driver ne "" } {
+        break
+      }
+      set net "NULL"
+      foreach iterm [$si_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      set si_net $net
+    }
+  }
+  if {!$head_ok} {
+    lappend broken "chain $chain does not reach scan_in\[$chain\] ($length flops)"
+  }
+  lappend lengths $length
+}
+set unchained 0
+dict for {name chain} $scan_flops {
+  if {$chain == 0} {
+    incr unchained
+  }
+}
+set core_lengths [lrange $lengths 0 7]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+verdict [expr {[llength $broken] == 0}] "ten chains from scan_in to scan_out, lengths $lengths [lrange $broken 0 3]"
+verdict [expr {$spread <= 1}] "chains 0 to 7 within one flop of each other (spread $spread)"
+verdict [expr {$unchained == 0}] "every scan flop in a chain ($unchained outside)"
 
 # Supplies
 set floating {}

@@ -18,4 +18,9 @@ foreach position {98 100} {
 set pin [$flop(100) findITerm SI]
 $pin disconnect
 $pin connect [[$flop(98) findITerm QN] getNet]
-write_verilog $::env(BAD_NETLIST)
+if {[info exists ::env(BAD_NETLIST)]} {
+  write_verilog $::env(BAD_NETLIST)
+}
+if {[info exists ::env(BAD_DB)]} {
+  write_db $::env(BAD_DB)
+}
