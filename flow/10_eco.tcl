@@ -35,7 +35,6 @@ if {$hold_before < 0} {
   }
   global_route -start_incremental
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
-  join_regions
   detailed_placement
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -123,13 +123,6 @@ utl::info FLW 31 "$swapped flops swapped for scan twins."
 scan_stitch
 global_connect
 
-# Design rules
-# Slew, capacitance and fanout are mended before legalization, so that the placed netlist
-# carries the buffers that timing is judged with. The buffers join the region they land in.
-estimate_parasitics -placement
-repair_design
-join_regions
-
 # Detailed placement
 detailed_placement
 optimize_mirroring
@@ -137,4 +130,4 @@ check_placement -verbose
 check_constraints
 
 write_db $pnr_dir/5_place.odb
-stage_report 5_place 1 0
+stage_report 5_place 1 1

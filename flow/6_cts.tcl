@@ -147,6 +147,14 @@ foreach inst [$block getInsts] {
 # free trees start level and are balanced apart.
 set lane_region [[$block findGroup lane0] getRegion]
 set trunk_y [expr {[um [[lindex [$lane_region getBoundaries] 0] yMax]] + 0.27}]
+set strip_x {}
+foreach group [$block getGroups] {
+  if {[string match lane* [$group getName]]} {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    dict set strip_x [$group getName] [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  }
+}
+release_regions
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
@@ -170,9 +178,8 @@ dict for {branch sinks} $branch_sinks {
   set tap_net [odb::dbNet_create $block clk_core_$branch]
   $tap_net setSigType CLOCK
   lassign [centroid $sinks] x y
-  if {[string match lane* $branch]} {
-    set box [lindex [[[$block findGroup $branch] getRegion] getBoundaries] 0]
-    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  if {[dict exists $strip_x $branch]} {
+    set x [dict get $strip_x $branch]
   }
   set x [expr {min(max($x, $core_x0 + 2), $core_x1 - 4)}]
   new_buffer $tap_master clk_core_tap_$branch $trunk_net $tap_net $x $trunk_y
@@ -275,8 +282,9 @@ dict for {name mean} $means {
 }
 
 # Scheduled groups
-# Each macro column hangs on a chain of small buffers from its branch's tap net, and the
-# chain grows until the group's mean arrival lies at its scheduled offset from the mean
+# Each macro column of clk_core hangs on a strong buffer on the trunk above it, which drives
+# the long wire down to the macros, and a chain of small buffers ahead of that buffer grows
+# until the group's mean arrival lies at its scheduled offset from the mean
 # register arrival of its clock. The offsets are those of constraints/skew_schedule.csv.
 set schedule {}
 set table [open $root/constraints/skew_schedule.csv]
@@ -322,7 +330,7 @@ foreach entry $macro_pins {
     set offset [lindex [dict get $schedule $group] 1]
     set branch [branch_of $inst]
     set key ${group}_$branch
-    set source [$block findNet clk_core_$branch]
+    set source $trunk_net
   } else {
     utl::error FLW 44 "Macro pin [$iterm getName] on $clock is in no scheduled group."
   }
@@ -340,7 +348,10 @@ dict for {key column} $columns {
     $iterm connect $net
   }
   lassign [centroid [dict get $column pins]] x y
-  new_buffer $tap_master clk_macro_$key [dict get $column source] $net $x $y
+  if {[dict get $column clock] eq "clk_core"} {
+    set y $trunk_y
+  }
+  new_buffer $root_master clk_macro_$key [dict get $column source] $net $x $y
   dict set columns $key length 0
   set names {}
   foreach iterm [dict get $column pins] {
@@ -393,7 +404,6 @@ foreach entry $macro_pins {
 }
 
 # Legal positions for the new buffers
-join_regions
 detailed_placement
 check_placement -verbose
 write_db $pnr_dir/6_cts.odb

@@ -16,7 +16,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 10 -max_passes 200 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
-join_regions
 detailed_placement
 check_placement -verbose
 

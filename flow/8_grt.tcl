@@ -23,7 +23,6 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 global_route -start_incremental
-join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/8_grt.congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -31,3 +30,9 @@ check_placement -verbose
 
 write_db $pnr_dir/8_grt.odb
 stage_report 8_grt 0 0 "global route parasitics"
+
+# The picture is drawn last, so that a failure to draw it is reported without losing the
+# routed database.
+if {[catch {congestion_picture 8_grt} message]} {
+  utl::warn FLW 80 "No congestion picture: $message"
+}
