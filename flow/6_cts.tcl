@@ -283,8 +283,9 @@ dict for {name mean} $means {
 
 # Scheduled groups
 # Each macro column of clk_core hangs on a strong buffer on the trunk above it, which drives
-# the long wire down to the macros, and a chain of small buffers ahead of that buffer grows
-# until the group's mean arrival lies at its scheduled offset from the mean
+# the long wire down to a second buffer beside the macros. The macro clock pins are heavy,
+# and hung straight on the long wire they came out up to 83 ps late. A chain of small
+# buffers ahead of the first buffer grows until the group's mean arrival lies at its scheduled offset from the mean
 # register arrival of its clock. The offsets are those of constraints/skew_schedule.csv.
 set schedule {}
 set table [open $root/constraints/skew_schedule.csv]
@@ -348,10 +349,11 @@ dict for {key column} $columns {
     $iterm connect $net
   }
   lassign [centroid [dict get $column pins]] x y
-  if {[dict get $column clock] eq "clk_core"} {
-    set y $trunk_y
-  }
-  new_buffer $root_master clk_macro_$key [dict get $column source] $net $x $y
+  set wire [odb::dbNet_create $block clk_macro_${key}_wire]
+  $wire setSigType CLOCK
+  new_buffer $root_master clk_macro_$key [dict get $column source] $wire $x \
+    [expr {[dict get $column clock] eq "clk_core" ? $trunk_y : $y}]
+  new_buffer $tap_master clk_macro_${key}_leaf $wire $net $x $y
   dict set columns $key length 0
   set names {}
   foreach iterm [dict get $column pins] {

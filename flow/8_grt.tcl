@@ -31,8 +31,3 @@ check_placement -verbose
 write_db $pnr_dir/8_grt.odb
 stage_report 8_grt 0 0 "global route parasitics"
 
-# The picture is drawn last, so that a failure to draw it is reported without losing the
-# routed database.
-if {[catch {congestion_picture 8_grt} message]} {
-  utl::warn FLW 80 "No congestion picture: $message"
-}
