@@ -33,7 +33,7 @@ OPENROAD := env BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PYTHON_EXE=$(PYTHON_EXE) \
   openroad -exit -no_init -threads $(NUM_CORES)
 TIMES := $(BUILD)/times.txt
 
-.PHONY: all synth floorplan macros pdn place cts repair grt route eco final gds check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
+.PHONY: all synth floorplan macros pdn place cts repair grt route eco final gds congestion check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
   check-cells check-cells-bad early bench signoff ci FORCE
 all: place
 
@@ -136,6 +136,13 @@ $(PNR)/11_final.gds: $(PNR)/11_final.odb
 	  > $(PNR)/11_gds.log 2>&1 || { tail -20 $(PNR)/11_gds.log; exit 1; })
 
 gds: $(PNR)/11_final.gds
+
+# Routing demand per tile from the global-route guides
+$(PNR)/8_grt.congestion.png: $(PNR)/8_grt.odb scripts/congestion_map.tcl
+	env ROUTED_DB=$< CONGESTION_CSV=$(PNR)/8_grt.congestion.csv CONGESTION_PNG=$@ PYTHON_EXE=$(PYTHON_EXE) \
+	  openroad -exit -no_init scripts/congestion_map.tcl > $(PNR)/8_grt.congestion.log 2>&1
+
+congestion: $(PNR)/8_grt.congestion.png
 
 # Checks
 check-floorplan: $(PNR)/5_place.odb
@@ -267,7 +274,7 @@ bench:
 # and the target fails if any did.
 OWN_CHECKS := scan-sim scan-sim-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
-signoff: $(PNR)/11_final.gds
+signoff: $(PNR)/11_final.gds $(PNR)/8_grt.congestion.png
 	@failed=""; \
 	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

@@ -321,54 +321,6 @@ view.zoom_fit()
 view.save_image(sys.argv[2], 1600, 1200)
 }
 
-# Congestion picture
-# The global router's usage per tile, dumped as a heat map, is drawn over the core in five
-# bands of usage.
-set congestion_script {
-import csv
-import sys
-import klayout.db as db
-import klayout.lay as lay
-
-bands = [(0, 0xffffff), (50, 0xfee08b), (70, 0xfdae61), (85, 0xf46d43), (100, 0xa50026)]
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("congestion")
-layers = [layout.layer(index + 1, 0) for index in range(len(bands))]
-with open(sys.argv[1]) as table:
-    for row in csv.reader(table):
-        try:
-            x0, y0, x1, y1, value = (float(field) for field in row[:5])
-        except ValueError:
-            continue
-        band = max(index for index, (low, _) in enumerate(bands) if value >= low)
-        top.shapes(layers[band]).insert(db.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000)))
-
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-for index, (low, color) in enumerate(bands):
-    node = lay.LayerPropertiesNode()
-    node.source = "%d/0@1" % (index + 1)
-    node.name = "from %d%%" % low
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = 0
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
-view.save_image(sys.argv[2], 1600, 1200)
-}
-
-proc congestion_picture {stage} {
-  global pnr_dir congestion_script
-  gui::dump_heatmap Routing $pnr_dir/$stage.congestion.csv
-  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-  exec $python -c $congestion_script $pnr_dir/$stage.congestion.csv $pnr_dir/$stage.congestion.png
-}
-
 proc box_line {kind box} {
   format "%s %d %d %d %d" $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }

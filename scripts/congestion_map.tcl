@@ -60,6 +60,47 @@ if {$guides == 0} {
   utl::error FLW 81 "$::env(ROUTED_DB) holds no global-route guides."
 }
 
+# Picture
+# Tiles are drawn in six bands of demand, from light blue under 30% to dark red at 100% and
+# more.
+set congestion_script {
+import csv
+import sys
+import klayout.db as db
+import klayout.lay as lay
+
+bands = [(0, 0xd9ecf2), (30, 0x91cfe0), (50, 0xfee08b), (70, 0xfdae61), (85, 0xf46d43), (100, 0xa50026)]
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("congestion")
+layers = [layout.layer(index + 1, 0) for index in range(len(bands))]
+with open(sys.argv[1]) as table:
+    for row in csv.reader(table):
+        try:
+            x0, y0, x1, y1, value = (float(field) for field in row[:5])
+        except ValueError:
+            continue
+        band = max(index for index, (low, _) in enumerate(bands) if value >= low)
+        top.shapes(layers[band]).insert(db.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000)))
+
+view = lay.LayoutView()
+view.show_layout(layout, False)
+view.clear_layers()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+for index, (low, color) in enumerate(bands):
+    node = lay.LayerPropertiesNode()
+    node.source = "%d/0@1" % (index + 1)
+    node.name = "from %d%%" % low
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+view.zoom_fit()
+view.save_image(sys.argv[2], 1600, 1200)
+}
+
 set table [open $::env(CONGESTION_CSV) w]
 set peak 0.0
 foreach key [array names demand] {
