@@ -57,8 +57,7 @@ if {$hold_before < 0} {
   }
   utl::info FLW 91 "[dict size $touched] nets are routed again."
   global_route -end_incremental
-  detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
 } else {
   utl::info FLW 92 "No hold misses at FF on the routed layout, so the ECO changes nothing."
 }

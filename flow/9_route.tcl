@@ -7,8 +7,7 @@ read_constraints 1
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Detailed routing
-detailed_route -output_drc $pnr_dir/9_route.drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $pnr_dir/9_route.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $pnr_dir/9_route.antenna.rpt
 
 write_db $pnr_dir/9_route.odb
