@@ -16,6 +16,11 @@ This document is the specification. The RTL, the reference model in
 this document is corrected first. Port and register tables are in
 :doc:`interface`, and the review of the plan is in :doc:`design_review`.
 
+The RTL is frozen at commit ``3647113``. From there on the netlist, the
+outline below and the latencies in this document stay as they are, and a
+change to the function comes as an ECO on the routed database, with its
+RTL change as a patch beside it.
+
 Data flow
 =========
 
@@ -518,22 +523,24 @@ cut or padded. The sign-off ceiling is 1.5 times the locked 100,000.
 Floorplan
 =========
 
-The core is sized from the synthesized cell area plus the growth of the scan
-flops and the macros, at 53% starting utilization and 1.4 to 1. At the
-netlist of ``runs/trial-2`` this is:
+The core is sized from the synthesized cell area without ABC's buffers, plus
+the growth of the scan flops, the macros and the taps, at 53% starting
+utilization and 1.4 to 1. At the frozen netlist (``runs/first-pass``) this
+is:
 
 ======================================== ==============
 Item                                     Area µm²
 ======================================== ==============
-Standard cells after synthesis           17,276
-Scan flop growth (13,702 flops)          999
+Standard cells without ABC's buffers     15,930
+Scan flop growth (13,778 flops)          1,004
 Macros (8 × 351.1 + 10 × 280.9)          5,618
 Tap cells                                123
-Core at 53%                              42,893
-Core outline                             245.2 × 175.0 µm
+Core at 53%                              42,752
+Core outline                             244.728 × 174.690 µm
 ======================================== ==============
 
-The outline follows the netlist until RTL freeze and is fixed then. The
+The outline follows the netlist until RTL freeze and is fixed then at the
+figure above. The
 south band holds the four lane strips, lane 0 in the west. It is 112.6 µm
 high rather than the 84 µm of the macro columns, so that the strips and the
 north band fill alike (54% and 53%) with the lane size that synthesis gave. Each
