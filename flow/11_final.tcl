@@ -5,6 +5,19 @@ read_db $pnr_dir/10_eco.odb
 set ::clock_tree_built 1
 read_constraints 1
 
+# Names
+# The tree stage named each macro column's trunk buffer after the net it drives, and a
+# Verilog netlist cannot hold a cell and a net of one name, so such cells are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_driver"
+    incr renamed
+  }
+}
+utl::info FLW 95 "$renamed cells renamed apart from nets of the same name."
+
 # Fill
 filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

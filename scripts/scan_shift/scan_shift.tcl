@@ -121,7 +121,7 @@ close $header
 
 # Simulation
 set start [clock seconds]
-set sources [list $here/scan_shift_tb.sv $work/cells.v $here/ICGx1_ASAP7_75t_R.v $work/physical_cells.v \
+set sources [list $here/scan_shift_tb.sv $work/cells.v $here/clock_gates.v $work/physical_cells.v \
   {*}[glob $root/models/*.v] $netlist]
 if {[catch {exec iverilog -g2012 -s scan_shift_tb -I $work -o $work/scan_shift.vvp {*}$sources \
     > $work/build.log 2>@1}]} {
