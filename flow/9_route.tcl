@@ -6,6 +6,30 @@ set ::clock_tree_built 1
 read_constraints 1
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# Macros on the M4 track grid
+# The lane macros stand a whole number of M4 pitches above the core's bottom edge, and their
+# pins lie on the routing grid. The FIFO macros are measured down from the top edge and stand
+# 18 nm off, so none of their 210 pins was on the grid (DRT-0418) and detailed routing found
+# no path into their packed pin edges (DRT-0255). They move down onto the lane macros' grid.
+# The move stays inside the halo, and the global routes are unchanged.
+set block [ord::get_db_block]
+set core_bottom [[$block getCoreArea] yMin]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set offset [expr {($y - $core_bottom) % $m4_pitch}]
+  if {$offset != 0} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $offset}]
+    $inst setPlacementStatus $status
+    utl::info FLW 96 "[$inst getName] moved down $offset nm onto the M4 tracks."
+  }
+}
+
 # Tie cells
 # Synthesis left one tie cell for each constant, so a single TIEHI drove the 64 write-mask
 # pins of a FIFO macro from the far side of the macro, and detailed routing found no path
