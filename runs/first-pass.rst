@@ -111,3 +111,41 @@ clock gates and the hold buffers in place::
    PASS  chain 7  clk_core  1671 flops, 1736 bits compared after 3406 edges
    PASS  chain 8  clk_dec  203 flops, 268 bits compared after 470 edges
    SCAN SHIFT PASS
+
+Detailed routing
+================
+
+The first attempt stopped at 20% of the router's first iteration::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_outfifo/_474_ in worker of routeBox ( 223440 167580 ) ( 227430 171570 ).
+
+That net was a single TIEHI driving all 64 write-mask pins of the western
+FIFO macro from the channel on its far side. The routing stage now gives
+every tie load a cell of its own (805 TIEHI and 6,523 TIELO). The second
+attempt stopped the same way on another pin of the same macro edge, and the
+log showed why: all 210 pins of both FIFO macros were off the routing grid
+(``DRT-0418``), while no lane macro pin was. The FIFO row is measured down
+from the core's top edge, which left the macros 18 nm off the M4 tracks that
+the lane macros stand on. The routing stage moves them down onto the grid,
+and the third attempt found every pin. The macro stage should place them
+there in the next pass, and the tie cells belong in the floorplan stage.
+
+The third attempt ran its first iteration in 12 min 50 s on eight threads
+(21.4 GB) and left 64,107 violations, two thirds of them on M2::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   2543      0   1624      0   1106      0    221
+   Metal Spacing      162   1622      0   3346      0    733      0    188
+   Short                0   6484    418   3658     89   2126     40    289
+   eolKeepOut           0  13758      0   5304      0   6021      0   1143
+
+M2 carries 165 mm of the 761 mm of wire, beside 782,000 M2 to M3 vias, with
+45% of its derated tracks used at global route. The session ended before
+the router converged, so there is no routed database, and the ECO, final,
+GDS and sign-off steps did not run. For the next pass: derate M2 further in
+global routing (the 0.45 adjustment leaves too much on it) and check pin
+access on M2 before judging placement density.
+
+Not run: the ECO, final and GDS stages, the whole sign-off run, the scan
+shift simulation and the clock and cell scripts on a final layout, and
+gate-level simulation.

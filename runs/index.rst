@@ -3,10 +3,10 @@ Runs
 ====
 
 Every run that decided something, newest last. Setup figures are at SS in the
-``func`` mode with ideal clocks, placement parasitics, the specification's
-uncertainty and 5% derates, after an in-memory ``repair_design`` (the saved
-placement has no repair yet). Hold, routing overflow and DRC need the stages
-after placement, which do not exist yet.
+``func`` mode with the specification's uncertainty and 5% derates. The trials
+time ideal clocks with placement parasitics after an in-memory
+``repair_design``. The first pass times propagated clocks with global-route
+parasitics, and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,17 @@ after placement, which do not exist yet.
      - not run
      - 0 (estimate)
      - not run
+   * - :doc:`first-pass`
+     - ``3647113``
+     - Detailed routing, unfinished
+     - 134,282
+     - 18,782 (global route)
+     - 57.5% (global route)
+     - -310.5 (global route)
+     - -17.0 (global route)
+     - +5.0 ps at FF (global route)
+     - 0
+     - 64,107 after the router's first iteration
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.
