@@ -32,7 +32,7 @@ database and are marked as estimates.
 | Macros placed | 18, 5,617.9 µm² | 18, 5,617.9 µm² | first-pass |
 | Cells at synthesis | about 50,000 (estimate), sign-off ceiling 150,000 | 134,282 (13,787 flops) | first-pass |
 | Starting utilization | 53% | 53.04% (core 244.728 × 174.690 µm) | first-pass, `check_cells` |
-| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes | first-pass |
+| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes on the repaired netlist | first-pass |
 | clk_core insertion | at most 350 ps | 349.6 ps latest sink at SS | first-pass, global route, placement parasitics (estimate) |
 | Port registers | 280 to 350 ps | 253.8 to 322.3 ps (miss) | same (estimate) |
 | Skew outside the schedule | at most 80 ps | 57.3 ps at SS, 73.3 at FF | same (estimate) |
