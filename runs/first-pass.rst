@@ -16,7 +16,8 @@ cells (15,930 µm²) without ABC's buffers (``cells.txt``). At 53% starting
 utilization and 1.4:1 the floorplan stage derives a core of 244.728 ×
 174.690 µm (42,751.5 µm², die 249.048 × 179.010 µm), with the scan twins'
 growth (1,004 µm² for 13,778 flops) and 5,617.9 µm² of macros counted. The
-placed netlist fills 53.1% of it. This is the outline to fix from here on.
+placed netlist, with its scan flops, measures 16,932.6 µm² of standard cells
+and fills 53.1% of it with taps and macros. This is the outline to fix from here on.
 
 =============================== ============ ==========================
 Stage                           Cells        Utilization
@@ -123,7 +124,7 @@ That net was a single TIEHI driving all 64 write-mask pins of the western
 FIFO macro from the channel on its far side. The routing stage now gives
 every tie load a cell of its own (805 TIEHI and 6,523 TIELO). The second
 attempt stopped the same way on another pin of the same macro edge, and the
-log showed why: all 210 pins of both FIFO macros were off the routing grid
+log showed why (``route_iterations.txt`` keeps the router's lines): all 210 pins of both FIFO macros were off the routing grid
 (``DRT-0418``), while no lane macro pin was. The FIFO row is measured down
 from the core's top edge, which left the macros 18 nm off the M4 tracks that
 the lane macros stand on. The routing stage moves them down onto the grid,
@@ -140,8 +141,20 @@ The third attempt ran its first iteration in 12 min 50 s on eight threads
    eolKeepOut           0  13758      0   5304      0   6021      0   1143
 
 M2 carries 165 mm of the 761 mm of wire, beside 782,000 M2 to M3 vias, with
-45% of its derated tracks used at global route. The session ended before
-the router converged, so there is no routed database, and the ECO, final,
+45% of its derated tracks used at global route. The later iterations closed
+slowly, at 9 to 15 minutes each:
+
+========= ============
+Iteration Violations
+========= ============
+0         64,107
+1         30,777
+2         28,945
+3         18,956
+4         16,164
+========= ============
+
+The session ended during the fifth iteration, before the router converged, so there is no routed database, and the ECO, final,
 GDS and sign-off steps did not run. For the next pass: derate M2 further in
 global routing (the 0.45 adjustment leaves too much on it) and check pin
 access on M2 before judging placement density.

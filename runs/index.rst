@@ -54,7 +54,7 @@ parasitics, and hold at FF.
      - -17.0 (global route)
      - +5.0 ps at FF (global route)
      - 0
-     - 64,107 after the router's first iteration
+     - 16,164 after the router's fifth iteration (unfinished)
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -14,8 +14,8 @@ and 18 SRAM macros, built for 1.125 GHz at SS (0.63 V, 100 C).
 in `doc/plan.rst`). The first pass has taken it through scan stitching, the
 clock tree with its skew schedule, repair at SS and FF and global routing
 with no overflow. Detailed routing of that pass did not finish in the
-session: its first iteration left 64,107 violations, mostly end-of-line keep-outs and
-shorts on M2, so there is no routed database, ECO, GDS or whole sign-off run
+session: after five iterations 16,164 violations remained (64,107 after the
+first), mostly end-of-line keep-outs and shorts on M2, so there is no routed database, ECO, GDS or whole sign-off run
 yet, and every layout, timing and deck check of the sign-off stays open in
 `signoff/pending` with its current figure. Figures below come from the RTL of
 `3647113` and the flow of `85f360c`, in the runs named in `runs/index.rst`.
