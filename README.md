@@ -56,9 +56,10 @@ Closed:
   four-state Icarus check.
 - Constraints for `func` and `shift` with every crossing bounded.
 - Synthesis, floorplan, macros and pins, power grid, placement with ten scan
-  chains, the clock tree with the skew schedule, repair at SS and FF, global
-  and detailed routing, the hold ECO, fill and GDS, each a Tcl stage that
-  saves its database.
+  chains, the clock tree with the skew schedule, repair at SS and FF and
+  global routing, each a Tcl stage that saves its database and has run on
+  the frozen netlist. The detailed routing, ECO, final and GDS stages are
+  written, and only detailed routing has run (unfinished).
 - The project's own checks, each shown to fail on a bad input: the floorplan
   and scan check (CI), the scan shift simulation, the clock script
   (insertion, port registers, skew, schedule) and the cell script (hold
