@@ -572,7 +572,10 @@ strip and one for each shared unit. The tree is built to a mean insertion of
 about 310 ps at SS. Port registers must land between 280 and 350 ps, no sink
 may exceed 350 ps, and skew outside the schedule must stay within 80 ps.
 
-The root buffer stands on the trunk below the clock pin. Each tap drives its
+The root buffer stands on the trunk below the clock pin and drives two
+buffers at the core's quarter points, each of which drives the half of the
+trunk around it, so that no tap is more than a quarter of the core's width
+from its driver. Each tap drives its
 unit's clock gates directly and one buffer for the unit's free-running
 registers, so every gate and every free group starts a tree of its own. The
 trees are built with SLVT buffers, and the seven clock gates become SLVT
@@ -581,7 +584,7 @@ gates of four times the RTL cell's drive, because each one clocks between
 LVT buffers ahead of each early gate or free buffer brings its mean register
 arrival to within about 12 ps of the latest group. A macro column (a lane's
 spectrum pair, a lane's weight pair, or one side of the FIFO) hangs on a
-buffer of its own from its unit's tap, behind a chain that sets its mean
+buffer of its own on the trunk above it, behind a chain that sets its mean
 arrival to the scheduled offset from the mean register arrival. ``clk_dec``
 and ``pclk`` get one tree each from their pins, with the FIFO read clocks
 levelled to the ``clk_dec`` registers.

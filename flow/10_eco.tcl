@@ -5,9 +5,7 @@ read_db $pnr_dir/9_route.odb
 set ::clock_tree_built 1
 read_constraints 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-set_global_routing_layer_adjustment M2 0.45
+routing_resources
 
 # Extracted parasitics
 # The ECO is judged on the routed wires. The extraction rules hold one process corner,

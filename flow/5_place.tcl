@@ -39,6 +39,12 @@ foreach group [$block getGroups] {
 # above the fullest strip's own fill when that needs more. Timing-driven placement must
 # not keep its trial buffers, so the placed netlist stays the floorplan's. One timing
 # reweighting, late in the spreading, keeps the stage within a few minutes.
+# Without routability mode, each lane's weight update packed against its weight macros'
+# pin edge at full density in a band of 8 um, although the strips are 55% full. Global
+# routing then detoured round the band (-15.6 ps of setup slack at placement became -310.5
+# at global route) and detailed routing was left with 16,164 violations after five
+# iterations, two thirds of them in the bands. Routability mode inflates the cells where the
+# estimated routing demand exceeds the supply, so the bands spread.
 set padding [expr {2 * $site_width}]
 set densest 0.0
 dict for {name group} $groups {
@@ -71,8 +77,9 @@ dict for {name group} $groups {
 }
 set density [expr {min(0.90, max(0.60, $densest + 0.10))}]
 utl::info FLW 33 [format "Target density %.2f." $density]
+routing_resources
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0 \
-  -density $density -pad_left 1 -pad_right 1
+  -routability_driven -density $density -pad_left 1 -pad_right 1
 write_db $pnr_dir/5_1_global_place.odb
 
 # Scan twins

@@ -171,6 +171,25 @@ set trunk_net [odb::dbNet_create $block clk_core_trunk]
 $trunk_net setSigType CLOCK
 new_buffer $root_master clk_core_root $core_net $trunk_net $root_x $trunk_y
 
+# Trunk halves
+# With one root buffer driving the whole trunk, the far end came out 45 ps late, and a
+# delay chain cannot make a column earlier. The root drives two buffers at the quarter
+# points of the core, and each drives the half of the trunk around it, so that no tap is
+# more than a quarter of the core's width from its driver.
+set core_mid [expr {($core_x0 + $core_x1) / 2}]
+set trunk_halves {}
+foreach side {west east} quarter {0.25 0.75} {
+  set half_net [odb::dbNet_create $block clk_core_trunk_$side]
+  $half_net setSigType CLOCK
+  new_buffer $root_master clk_core_half_$side $trunk_net $half_net \
+    [expr {$core_x0 + $quarter * ($core_x1 - $core_x0)}] $trunk_y
+  dict set trunk_halves $side $half_net
+}
+proc trunk_at {x} {
+  global trunk_halves core_mid
+  dict get $trunk_halves [expr {$x < $core_mid ? "west" : "east"}]
+}
+
 # Balance groups: the pin that starts each group, and the register clock pins below it
 set groups {}
 set tree_nets {}
@@ -182,7 +201,7 @@ dict for {branch sinks} $branch_sinks {
     set x [dict get $strip_x $branch]
   }
   set x [expr {min(max($x, $core_x0 + 2), $core_x1 - 4)}]
-  new_buffer $tap_master clk_core_tap_$branch $trunk_net $tap_net $x $trunk_y
+  new_buffer $tap_master clk_core_tap_$branch [trunk_at $x] $tap_net $x $trunk_y
 
   set free {}
   foreach iterm $sinks {
@@ -331,7 +350,7 @@ foreach entry $macro_pins {
     set offset [lindex [dict get $schedule $group] 1]
     set branch [branch_of $inst]
     set key ${group}_$branch
-    set source $trunk_net
+    set source trunk
   } else {
     utl::error FLW 44 "Macro pin [$iterm getName] on $clock is in no scheduled group."
   }
@@ -351,7 +370,11 @@ dict for {key column} $columns {
   lassign [centroid [dict get $column pins]] x y
   set wire [odb::dbNet_create $block clk_macro_${key}_wire]
   $wire setSigType CLOCK
-  new_buffer $root_master clk_macro_$key [dict get $column source] $wire $x \
+  set source [dict get $column source]
+  if {$source eq "trunk"} {
+    set source [trunk_at $x]
+  }
+  new_buffer $root_master clk_macro_$key $source $wire $x \
     [expr {[dict get $column clock] eq "clk_core" ? $trunk_y : $y}]
   new_buffer $tap_master clk_macro_${key}_leaf $wire $net $x $y
   dict set columns $key length 0

@@ -6,21 +6,18 @@ set ::clock_tree_built 1
 read_constraints 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-# Routing resources
-# M2 carries the followpin rails and most pin access, so it is derated further than the
-# layers above it.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-set_global_routing_layer_adjustment M2 0.45
+routing_resources
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $pnr_dir/8_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Repair with routed wires
-# Wire lengths now follow the routes, so design rules and hold are repaired once more and
-# the changed nets are routed again.
+# Wire lengths now follow the routes, so design rules, setup and hold are repaired once
+# more and the changed nets are routed again. The setup pass is held to the worst tenth of
+# the endpoints, as after the tree.
 repair_design
+repair_timing -setup -repair_tns 10 -max_passes 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 global_route -start_incremental
 detailed_placement

@@ -41,8 +41,7 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 detailed_placement
 check_placement -verbose
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-set_global_routing_layer_adjustment M2 0.45
+routing_resources
 if {$incremental} {
   global_route -end_incremental
 } else {

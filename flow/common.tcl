@@ -187,10 +187,23 @@ proc worst_paths_table {count} {
   join $lines "\n"
 }
 
-proc congestion_summary {} {
+# Routing resources
+# M2 carries the followpin rails and most pin access, and M3 the cells' vertical escapes,
+# while M4 to M7 were under 14% used at global route. With 0.25 on every layer and 0.45 on
+# M2, detailed routing crowded M2 and M3 and still had 16,164 violations after five
+# iterations. The two lowest layers are derated further and the upper ones less, so that
+# global routing lifts long wires off them. Placement, global routing and the ECO use the
+# same figures.
+proc routing_resources {} {
   global min_signal_layer max_signal_layer min_clock_layer
-  set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+  set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
+  set_global_routing_layer_adjustment M2 0.65
+  set_global_routing_layer_adjustment M3 0.50
+}
+
+proc congestion_summary {} {
+  routing_resources
   utl::teeStringBegin
   global_route -allow_congestion -verbose
   set log [utl::teeStringEnd]
