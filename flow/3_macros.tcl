@@ -135,10 +135,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # Lane strips
-# Each lane's cells are held to its strip, from the west edge of its spectrum column to the
-# east edge of its weight column. The strips rise above the spectrum stacks as far as needed
-# for the lanes to fill them as densely as the shared units fill the north band, while
-# leaving room for the east pins below the FIFO.
+# Each lane's cells are held to its strip, between the halos of its spectrum and its weight
+# column. The global placer reads a region as one box and does not count the macros inside
+# it: with the strips drawn over the columns, it left 7,581 cells (1,030 um2) on the macros,
+# and the legalizer packed them against the macros' pin edges at full density, where
+# routing then failed. The strips rise above the spectrum stacks as far as needed for the
+# lanes to fill them as densely as the shared units fill the north band, while leaving room
+# for the east pins below the FIFO. The space above the columns stays free for the clock
+# columns and the repair buffers at the macro pins.
 set lane_cells 0.0
 set other_cells 0.0
 foreach inst [$block getInsts] {
@@ -155,10 +159,10 @@ foreach inst [$block getInsts] {
 }
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
-set lane_macros [expr {$lanes * 2 * ($spectrum_width * $spectrum_height + $weight_width * $weight_height)}]
+set lane_width [expr {$lanes * ($strip_width - $spectrum_width - $weight_width - 2 * $halo)}]
 set fifo_macros [expr {2 * $weight_width * $weight_height}]
-set balanced [expr {($lane_cells * ($width * $height - $fifo_macros) + $other_cells * $lane_macros) \
-  / ($width * ($lane_cells + $other_cells))}]
+set balanced [expr {$lane_cells * ($width * $height - $fifo_macros) \
+  / ($lane_cells * $width + $other_cells * $lane_width)}]
 set east_pin_room 10.0
 set strip_height [expr {min(max($balanced, 2 * $spectrum_height + $halo), $height - $weight_height - $east_pin_room)}]
 set lane_top [expr {$core_y0 + round($strip_height / $row_height) * $row_height}]
@@ -180,7 +184,7 @@ proc add_region {name x0 y0 x1 y1} {
 foreach lane [lsort -integer [dict keys $spectrum]] {
   set west_box [[dict get $spectrum $lane 0] getBBox]
   set east_box [[dict get $weight $lane 0] getBBox]
-  add_region lane$lane [um [$west_box xMin]] $core_y0 [um [$east_box xMax]] $lane_top
+  add_region lane$lane [expr {[um [$west_box xMax]] + $halo}] $core_y0 [expr {[um [$east_box xMin]] - $halo}] $lane_top
 }
 add_region north $core_x0 $lane_top $core_x1 $core_y1
 

@@ -188,9 +188,9 @@ if {[dict size $fifo] == 2} {
 }
 
 # Lane strips
-# Each lane's region spans its strip from the west edge of its spectrum column to the east
-# edge of its weight column, from the south core edge to above the spectrum stack, and
-# holds every cell of that lane.
+# Each lane's region spans its strip between the halos of its spectrum and its weight
+# column, from the south core edge to above the spectrum stack, and holds every cell of
+# that lane.
 set stack_top $lane_top
 dict for {lane pair} $spectrum {
   set region [$block findRegion lane$lane]
@@ -201,7 +201,9 @@ dict for {lane pair} $spectrum {
   set strip [lindex [$region getBoundaries] 0]
   set west_box [[dict get $pair 0] getBBox]
   set east_box [[dict get $weight $lane 0] getBBox]
-  verdict [expr {[$strip xMin] == [$west_box xMin] && [$strip xMax] == [$east_box xMax] \
+  set west_halo [[[dict get $pair 0] getHalo] xMax]
+  set east_halo [[[dict get $weight $lane 0] getHalo] xMin]
+  verdict [expr {[$strip xMin] == [$west_box xMax] + $west_halo && [$strip xMax] == [$east_box xMin] - $east_halo \
     && [$strip yMin] == [$core yMin] && [um [$strip yMax]] >= $stack_top}] \
     [format "lane %d region spans its strip, %.1f um tall" $lane [um [expr {[$strip yMax] - [$strip yMin]}]]]
   set lane_top [expr {max($lane_top, [um [$strip yMax]])}]
