@@ -140,8 +140,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # it: with the strips drawn over the columns, it left 7,581 cells (1,030 um2) on the macros,
 # and the legalizer packed them against the macros' pin edges at full density, where
 # routing then failed. The strips rise above the spectrum stacks as far as needed for the
-# lanes to fill them as densely as the shared units fill the north band, while leaving room
-# for the east pins below the FIFO. The space above the columns stays free for the clock
+# lanes to fill them as densely as the shared units fill the north band west of the FIFO
+# column, while leaving room for the east pins below the FIFO. The space above the columns stays free for the clock
 # columns and the repair buffers at the macro pins.
 set lane_cells 0.0
 set other_cells 0.0
@@ -160,9 +160,8 @@ foreach inst [$block getInsts] {
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
 set lane_width [expr {$lanes * ($strip_width - $spectrum_width - $weight_width - 2 * $halo)}]
-set fifo_macros [expr {2 * $weight_width * $weight_height}]
-set balanced [expr {$lane_cells * ($width * $height - $fifo_macros) \
-  / ($lane_cells * $width + $other_cells * $lane_width)}]
+set north_width [expr {$fifo_west_x - $halo - $core_x0}]
+set balanced [expr {$lane_cells * $north_width * $height / ($lane_cells * $north_width + $other_cells * $lane_width)}]
 set east_pin_room 10.0
 set strip_height [expr {min(max($balanced, 2 * $spectrum_height + $halo), $height - $weight_height - $east_pin_room)}]
 set lane_top [expr {$core_y0 + round($strip_height / $row_height) * $row_height}]
@@ -170,7 +169,10 @@ utl::info FLW 18 [format "Lane strips %.1f um tall (balanced fill %.1f um), nort
   [expr {$lane_top - $core_y0}] $balanced [expr {$core_y1 - $lane_top}]]
 
 # The placer keeps every other cell out of a region, so the shared units get one over the
-# north band. Left at the top level they would start at the core's centre, inside the
+# north band, which stops at the FIFO column's halo for the same reason as the strips: with
+# the FIFO macros inside it, 643 cells came to lie on them and the legalizer could not place
+# them all (DPL-0017). The column below the FIFO stays free for the buffers at the east pins
+# and the FIFO pins. Left at the top level they would start at the core's centre, inside the
 # strips, and the placer cannot push them out of a fenced area that large. INCLUSIVE lets
 # later stages put clock and repair buffers in a region without joining its group.
 proc add_region {name x0 y0 x1 y1} {
@@ -186,7 +188,7 @@ foreach lane [lsort -integer [dict keys $spectrum]] {
   set east_box [[dict get $weight $lane 0] getBBox]
   add_region lane$lane [expr {[um [$west_box xMax]] + $halo}] $core_y0 [expr {[um [$east_box xMin]] - $halo}] $lane_top
 }
-add_region north $core_x0 $lane_top $core_x1 $core_y1
+add_region north $core_x0 $lane_top [expr {$fifo_west_x - $halo}] $core_y1
 
 # Pins
 # Each side's pins are spread evenly in name order, so buses keep their bit order. West pins
