@@ -19,8 +19,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 95 "$renamed cells renamed apart from nets of the same name."
 
 # Fill
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Only filler cells, whose layout holds the rails alone: the decap cells carry M1
+# obstructions, and placed beside routed pins after routing they can break spacing to the
+# wires' via landings.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
