@@ -20,31 +20,51 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 90 [format "Routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF." $setup_before $hold_before]
 
-# Hold ECO
-# Only hold misses are mended here, with buffers placed next to their pins. The nets whose
-# pins change lose their wires and are routed again, and every other wire stays.
-if {$hold_before < 0} {
+# Timing ECO
+# Setup misses at SS and hold misses at FF are mended on the routed layout, by sizing and
+# buffering only: pin swaps, cloning and buffer removal are left out, since they move a
+# load from one routed net to another without a new cell to show it. Cells that are new or
+# resized are legalized around the locked rest. Every net on such a cell loses its wires and
+# is routed again, and every other wire stays.
+set setup_eco [expr {$setup_before < 0}]
+set hold_eco [expr {$hold_before < 0}]
+if {$setup_eco || $hold_eco} {
+  set block [ord::get_db_block]
   set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+  if {$setup_eco} {
+    repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+  }
+  if {$hold_eco} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
   detailed_placement
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
-    if {![dict exists $before [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set touched [$net getName] $net
-        }
+  }
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
       }
     }
   }
@@ -53,11 +73,11 @@ if {$hold_before < 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 91 "[dict size $touched] nets are routed again."
+  utl::info FLW 91 "[llength $changed] cells new or resized, [dict size $touched] nets routed again."
   global_route -end_incremental
   detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
 } else {
-  utl::info FLW 92 "No hold misses at FF on the routed layout, so the ECO changes nothing."
+  utl::info FLW 92 "No setup miss at SS and no hold miss at FF on the routed layout, so the ECO changes nothing."
 }
 
 write_db $pnr_dir/10_eco.odb
