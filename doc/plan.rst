@@ -541,12 +541,20 @@ Core outline                             244.728 × 174.690 µm
 
 The outline follows the netlist until RTL freeze and is fixed then at the
 figure above. The
-south band holds the four lane strips, lane 0 in the west. It is 112.6 µm
+south band holds the four lane strips, lane 0 in the west. It is 116.6 µm
 high rather than the 84 µm of the macro columns, so that the strips and the
-north band fill alike (54% and 53%) with the lane size that synthesis gave. Each
+north band fill alike (60% each, with the global placer's two-site padding)
+with the lane size that synthesis gave. Each
 strip has its spectrum pair stacked at its west side with pins facing east,
 its weight pair stacked at its east side with pins facing west, both flush
-with the south edge, and the lane's cells between them in a placement region.
+with the south edge, and the lane's cells between them in a placement region
+that stops at the columns' halos. The global placer reads a region as one
+box and does not count the macros inside it, so a region drawn over the
+columns left 7,581 cells on the macros, which the legalizer then packed
+against the pin edges at full density. The north band's region stops at the
+FIFO column's halo for the same reason. The space above the macro columns
+and below the FIFO belongs to no region and takes the clock columns and the
+repair buffers.
 The weight column of one strip stands back to back with the spectrum column
 of the next, so no narrow row is left between macros. The north band holds
 the input stage, the training estimator, the tracker, the scheduler and the
