@@ -547,7 +547,9 @@ north band fill alike (60% each, with the global placer's two-site padding)
 with the lane size that synthesis gave. Each
 strip has its spectrum pair stacked at its west side with pins facing east,
 its weight pair stacked at its east side with pins facing west, both flush
-with the south edge, and the lane's cells between them in a placement region
+with the south edge and each upper macro two M4 pitches (96 nm) above the
+lower one, so that the wire into its lowest pin, 48 nm above its edge, keeps
+the 72 nm wide-metal space from the macro below, and the lane's cells between them in a placement region
 that stops at the columns' halos. The global placer reads a region as one
 box and does not count the macros inside it, so a region drawn over the
 columns left 7,581 cells on the macros, which the legalizer then packed

@@ -56,18 +56,27 @@ set weight_width [um [[$db findMaster $weight_master] getWidth]]
 set weight_height [um [[$db findMaster $weight_master] getHeight]]
 set strip_width [expr {($core_x1 - $core_x0) / $lanes}]
 
+# Stacked macros
+# Each macro's lowest pin lies 48 nm above its bottom edge, and the macro below it is an M4
+# obstruction, which as wide metal needs 72 nm of space. Abutting stacks left four M4
+# spacing violations that the router could not clear, at the upper spectrum macros' rd_out[0].
+# The upper macro of each stack stands two M4 pitches higher, which keeps its pins on the
+# tracks.
+set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+set stack_gap [expr {2 * $m4_pitch}]
+
 set planned {}
 foreach lane [lsort -integer [dict keys $spectrum]] {
   set strip_x0 [expr {$core_x0 + $lane * $strip_width}]
   set strip_x1 [expr {$strip_x0 + $strip_width}]
   foreach half {0 1} {
     set inst [dict get $spectrum $lane $half]
-    dict set planned [$inst getName] [list $strip_x0 [expr {$core_y0 + $half * $spectrum_height}] MY]
+    dict set planned [$inst getName] [list $strip_x0 [expr {$core_y0 + $half * ($spectrum_height + $stack_gap)}] MY]
   }
   foreach parity {0 1} {
     set inst [dict get $weight $lane $parity]
     dict set planned [$inst getName] [list [expr {$strip_x1 - $weight_width}] \
-      [expr {$core_y0 + $parity * $weight_height}] R0]
+      [expr {$core_y0 + $parity * ($weight_height + $stack_gap)}] R0]
   }
 }
 
@@ -163,7 +172,7 @@ set lane_width [expr {$lanes * ($strip_width - $spectrum_width - $weight_width -
 set north_width [expr {$fifo_west_x - $halo - $core_x0}]
 set balanced [expr {$lane_cells * $north_width * $height / ($lane_cells * $north_width + $other_cells * $lane_width)}]
 set east_pin_room 10.0
-set strip_height [expr {min(max($balanced, 2 * $spectrum_height + $halo), $height - $weight_height - $east_pin_room)}]
+set strip_height [expr {min(max($balanced, 2 * $spectrum_height + $stack_gap + $halo), $height - $weight_height - $east_pin_room)}]
 set lane_top [expr {$core_y0 + round($strip_height / $row_height) * $row_height}]
 utl::info FLW 18 [format "Lane strips %.1f um tall (balanced fill %.1f um), north band %.1f um." \
   [expr {$lane_top - $core_y0}] $balanced [expr {$core_y1 - $lane_top}]]

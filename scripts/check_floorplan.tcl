@@ -39,6 +39,9 @@ set top_signal_layer M7
 set spectrum_master fakeram7_256x32
 set weight_master fakeregfile_128x64
 set minimum_halo 1.0
+# The upper macro of each stack stands two M4 pitches above the lower one (in dbu), so that
+# the wire into its lowest pin keeps the wide-metal space from the macro below.
+set stack_gap [expr {2 * [[[ord::get_db_tech] findLayer M4] getPitch]}]
 
 # Outline and utilization
 set core [$block getCoreArea]
@@ -140,7 +143,7 @@ dict for {lane pair} $spectrum {
   set lower_box [$lower getBBox]
   set upper_box [$upper getBBox]
   set lane_top [expr {max($lane_top, [um [$upper_box yMax]])}]
-  verdict [expr {[near [um [$lower_box yMin]] $core_y0] && [$upper_box yMin] == [$lower_box yMax] \
+  verdict [expr {[near [um [$lower_box yMin]] $core_y0] && [$upper_box yMin] == [$lower_box yMax] + $stack_gap \
     && [near [um [$lower_box xMin]] $strip_x0] && [$upper_box xMin] == [$lower_box xMin]}] \
     "lane $lane spectrum pair stacked on the south edge at the strip's west side"
   verdict [expr {[pin_side $lower] eq "east" && [pin_side $upper] eq "east"}] \
@@ -153,7 +156,7 @@ dict for {lane pair} $spectrum {
   set upper [dict get $weight $lane 1]
   set lower_box [$lower getBBox]
   set upper_box [$upper getBBox]
-  verdict [expr {[near [um [$lower_box yMin]] $core_y0] && [$upper_box yMin] == [$lower_box yMax] \
+  verdict [expr {[near [um [$lower_box yMin]] $core_y0] && [$upper_box yMin] == [$lower_box yMax] + $stack_gap \
     && [near [um [$lower_box xMax]] $strip_x1] && [$upper_box xMax] == [$lower_box xMax]}] \
     "lane $lane weight pair stacked on the south edge at the strip's east side"
   verdict [expr {[pin_side $lower] eq "west" && [pin_side $upper] eq "west"}] \
