@@ -34,6 +34,8 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A cell and a net of one name cannot both be read back from a SPEF or a Verilog netlist,
+# so the nets made here never take the name of the buffer that drives them.
 proc new_buffer {master name input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
@@ -280,7 +282,7 @@ for {set round 0} {$round < 24} {incr round} {
     set input [$start getNet]
     set count [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]
     regsub -all {[^A-Za-z0-9_]+} $name _ label
-    set net [odb::dbNet_create $block clk_core_delay_${label}_$count]
+    set net [odb::dbNet_create $block clk_core_delay_${label}_${count}_net]
     $net setSigType CLOCK
     $start disconnect
     $start connect $net
@@ -362,7 +364,7 @@ foreach entry $macro_pins {
 }
 
 dict for {key column} $columns {
-  set net [odb::dbNet_create $block clk_macro_$key]
+  set net [odb::dbNet_create $block clk_macro_${key}_pins]
   $net setSigType CLOCK
   foreach iterm [dict get $column pins] {
     $iterm connect $net
@@ -402,7 +404,7 @@ for {set round 0} {$round < 24} {incr round} {
     set driver [$block findInst clk_macro_$key]
     set input [[$driver findITerm A] getNet]
     set length [dict get $column length]
-    set net [odb::dbNet_create $block clk_macro_delay_${key}_$length]
+    set net [odb::dbNet_create $block clk_macro_delay_${key}_${length}_net]
     $net setSigType CLOCK
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $net
