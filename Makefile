@@ -95,7 +95,7 @@ $(STAMPS)/8_grt: $(PNR)/7_repair.odb FORCE
 $(STAMPS)/9_route: $(PNR)/8_grt.odb FORCE
 	$(call stamp,flow/common.tcl flow/9_route.tcl $(PNR)/8_grt.odb $(SDC),$(NUM_CORES))
 $(STAMPS)/10_eco: $(PNR)/9_route.odb FORCE
-	$(call stamp,flow/common.tcl flow/10_eco.tcl $(PNR)/9_route.odb $(SDC),$(NUM_CORES))
+	$(call stamp,flow/common.tcl flow/10_eco.tcl flow/extract.tcl $(PNR)/9_route.odb $(SDC),$(NUM_CORES))
 $(STAMPS)/11_final: $(PNR)/10_eco.odb FORCE
 	$(call stamp,flow/common.tcl flow/11_final.tcl $(PNR)/10_eco.odb $(SDC),$(NUM_CORES))
 

@@ -9,10 +9,13 @@ routing_resources
 
 # Extracted parasitics
 # The ECO is judged on the routed wires. The extraction rules hold one process corner,
-# which serves SS and FF alike.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/10_eco_before.spef
+# which serves SS and FF alike. Extraction drops the router's patches from the database in
+# memory, and the ECO's detailed routing then started from a million violations, so the
+# routed database is extracted in a session of its own.
+set ::env(EXTRACT_DB) $pnr_dir/9_route.odb
+set ::env(EXTRACT_SPEF) $pnr_dir/10_eco_before.spef
+exec openroad -exit -no_init -threads [ord::thread_count] [file join $root flow extract.tcl] \
+  > $pnr_dir/10_eco_extract.log 2>@1
 read_spef -corner ss $pnr_dir/10_eco_before.spef
 read_spef -corner ff $pnr_dir/10_eco_before.spef
 
