@@ -21,8 +21,13 @@ utl::info FLW 95 "$renamed cells renamed apart from nets of the same name."
 # Fill
 # Only filler cells, whose layout holds the rails alone: the decap cells carry M1
 # obstructions, and placed beside routed pins after routing they can break spacing to the
-# wires' via landings.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# wires' via landings. The placer fills each gap with the threshold flavour of its
+# neighbours, so every flavour in use needs its fillers.
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
