@@ -157,6 +157,9 @@ proc area_summary {} {
     set area [master_area $master]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      # Fill counts neither as cells nor towards utilization.
+      continue
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set taps [expr {$taps + $area}]
     } else {
