@@ -33,7 +33,7 @@ OPENROAD := env BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PYTHON_EXE=$(PYTHON_EXE) \
   openroad -exit -no_init -threads $(NUM_CORES)
 TIMES := $(BUILD)/times.txt
 
-.PHONY: all synth floorplan macros pdn place cts repair grt route eco final gds congestion check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
+.PHONY: all synth floorplan macros pdn place cts repair grt route eco final gds picture congestion check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
   check-cells check-cells-bad early bench signoff ci FORCE
 all: place
 
@@ -136,6 +136,13 @@ $(PNR)/11_final.gds: $(PNR)/11_final.odb
 	  > $(PNR)/11_gds.log 2>&1 || { tail -20 $(PNR)/11_gds.log; exit 1; })
 
 gds: $(PNR)/11_final.gds
+
+# Picture of the routing layers of the GDS
+$(PNR)/11_final_gds.png: $(PNR)/11_final.gds scripts/layout_picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -r scripts/layout_picture.py > $(PNR)/11_final_gds_png.log 2>&1 \
+	  || { tail -5 $(PNR)/11_final_gds_png.log; exit 1; }
+
+picture: $(PNR)/11_final_gds.png
 
 # Routing demand per tile from the global-route guides
 $(PNR)/8_grt.congestion.png: $(PNR)/8_grt.odb scripts/congestion_map.tcl

@@ -1,0 +1,132 @@
+=======================================
+Routed pass: the first pass through GDS
+=======================================
+
+The frozen RTL of ``3647113`` (synthesis unchanged from :doc:`first-pass`),
+taken from the floorplan to GDS and a whole sign-off run. The stages from
+the floorplan to detailed routing ran with the flow of ``00dc1a7``, the ECO
+stage with ``876e4da`` and the final stage with ``379364c``; the GDS, the
+scripts and the sign-off run followed on the same files.
+Each stage saved its database under ``build/pnr``; its report is kept in
+``routed/``. Threads: eight for every flow stage, four for the project's
+scripts.
+
+What changed since the first pass, and why
+==========================================
+
+The first pass stalled in detailed routing with 16,164 violations after five
+iterations. Reading the placement showed the cause: a band about 5 µm wide
+at every macro column's pin edge was packed at full density (``place.png``
+of :doc:`first-pass`), and the demand map peaked at 121% there.
+
+* **Regions stop at the macro halos** (``flow/3_macros.tcl``). After global
+  placement, 7,581 cells (1,030 µm²) lay on the lane macros and 643 on the
+  FIFO macros: the global placer reads each region as one box and does not
+  count fixed macros inside it, even with a region of three boxes (a probe
+  gave the same 7,711 cells on the macros with one box or three). The
+  legalizer then pushed those cells to the nearest free rows, which is the
+  packed band. Each lane region now spans only the strip between its two
+  columns' halos, and the north region stops at the FIFO column's halo.
+  After global placement no cell lies on a macro, and no 2 × 10 µm bin is
+  over 80% full (114 such bins before). The space above the macro columns
+  and below the FIFO takes clock columns and repair buffers. With the
+  strips narrower, the floorplan stage balances them at 116.6 µm tall, and
+  every region is 60% full with the placer's two-site padding.
+* **Routability-driven global placement** (``flow/5_place.tcl``), which
+  inflates cells where the estimated demand exceeds the supply.
+* **Routing resources** (``routing_resources`` in ``flow/common.tcl``): M2
+  derated by 0.65 and M3 by 0.50, M4 to M7 by 0.15 (0.45 on M2 and 0.25
+  elsewhere before), since M4 to M7 were under 14% used. A probe on the
+  first pass's global-route database with these figures still converged to
+  no overflow.
+* **Setup repair at global route** (``flow/8_grt.tcl``), the worst tenth of
+  the endpoints, as after the tree.
+* **Trunk halves** (``flow/6_cts.tcl``): the root drives two buffers at the
+  core's quarter points, each driving its half of the trunk. The lane 3
+  weight column came from +45 ps late of its target to +20.7.
+* **Stacked macros two M4 pitches apart** (``flow/3_macros.tcl``). Routed
+  with abutting stacks, the router kept four M4 spacing violations to the
+  last iteration, at each upper spectrum macro's ``rd_out[0]``: that pin
+  lies 48 nm above the macro's edge, and the macro below is wide metal,
+  which needs 72 nm. The 96 nm gap keeps the pins on the M4 tracks.
+* **ECO stage** (``flow/10_eco.tcl``): setup at SS as well as hold at FF,
+  by sizing and buffering only, with the nets of new and resized cells
+  routed again. Extraction now runs in a session of its own
+  (``flow/extract.tcl``): in the routing session it dropped the router's
+  patches, and the ECO's detailed routing started from a million violations.
+* **Clock nets named apart from their buffers**: the ECO's SPEF could not
+  annotate over a thousand clock pins (STA-1652) where a buffer and the net
+  it drives shared a name.
+* **Final stage**: filler cells of every threshold flavour (fill with one
+  flavour stopped with DPL-0050), no decap after routing.
+
+Stages
+======
+
+============================== ======= ========= ========== ============== ===============
+Stage                          Time    Cells     Util.      Setup WNS (SS) Hold WNS (FF)
+============================== ======= ========= ========== ============== ===============
+Placement (``5_place.rpt``)    632 s   117,950   53.13%     ideal clocks   
+Clock tree (``6_cts.rpt``)     264 s   120,854   54.22%     unrepaired     
+Repair (``7_repair.rpt``)      315 s   128,637   57.23%     -21.5 ps (1)   
+Global route (``8_grt.rpt``)   577 s   128,840   57.28%     -0.9 ps (2)    +10.0 ps (2)
+Detailed route (``9_route``)   1,383 s            0 violations
+ECO (``10_eco.rpt``)           959 s                        +17.2 ps (3)   -4.2 ps before (3)
+Final (``11_final.rpt``)       202 s   136,033   58.01%     +17.2 ps (3)   +1.2 ps (3)
+============================== ======= ========= ========== ============== ===============
+
+(1) placement parasitics, (2) global-route parasitics, (3) the flow's own
+extraction. The final stage's cell count includes the tie cells that the
+routing stage gives one to each constant load (805 TIEHI and 6,523 TIELO). After the tree the setup
+misses with placement parasitics were -1,584 ps in the unrepaired netlist.
+
+Global routing converged with no overflow (M2 52.4%, M3 40.8% of the
+derated tracks). The demand map (``congestion.png``) now peaks at 62.5% of
+the tracks of M2 to M7, against 121% in the first pass. Setup with
+global-route parasitics was -66.2 ps before the stage's repair and -0.9 ps
+after it, against -310.5 ps in the first pass.
+
+Detailed routing took 23 minutes on eight threads (20.1 GB), against over
+an hour for five iterations before (``route_iterations.txt``):
+
+========= ============
+Iteration Violations
+========= ============
+0         22,588
+1         1,726
+2         905
+3         13
+4         4
+5         4
+6         0
+========= ============
+
+The ECO found setup met at SS (+17.2 ps) and hold missed at FF by 4.2 ps on
+28 endpoints, and mended them with 4 hold buffers and resized cells (23
+cells new or resized, 46 nets routed again, ``eco.txt``). The layout of the
+routing layers is ``final_gds.png`` (drawn from the GDS by
+``scripts/layout_picture.py``) and the routed cells ``route.png``.
+
+The project's scripts on the final layout
+=========================================
+
+``make check-clocks``, ``check-cells`` and ``scan-sim`` on
+``build/pnr/11_final.odb`` with the final stage's SPEF
+(``check_clocks.txt``, ``check_cells.txt``, ``scan_shift.txt``)::
+
+   PASS  clk_core latest sink arrival 327.7 ps at SS (u_outfifo/entry_data[10]$_DFF_P_/CLK), at most 350
+   FAIL  clk_core port registers (82) arrive from 257.9 ps (early) to 323.7 ps (late) at SS, within 280 to 350
+   PASS  clk_core skew outside the schedule 42.6 ps at SS over 13376 registers (42.1 at FF), at most 80
+   PASS  skew group spectrum_clk offset -77.5 ps at SS against -60.0 intended (within 20), -38.1 at FF, both within 120
+   PASS  skew group weight_clk offset -62.7 ps at SS against -60.0 intended (within 20), -26.3 at FF, both within 120
+   PASS  skew group fifo_wclk offset -35.2 ps at SS against -40.0 intended (within 20), -19.2 at FF, both within 120
+   PASS  hold buffers 1.35% of standard-cell area (3525 cells, 257.0 of 19018.8 um2), under 10%
+   PASS  SLVT 3.53% of standard cells (4800 of 136033), 3.78% of their area, at most 28% of cells
+   PASS  starting utilization 53.04%, target 53 +- 1
+   note  final utilization 58.01% (standard cells, taps and macros, without fill and decap)
+   SCAN SHIFT PASS
+
+``constraints/skew_schedule.csv`` now holds these achieved offsets. The
+``-bad`` targets were run on the same layout and each failed as it must.
+The port-register window is the one miss: 82 registers arrive from 257.9 to
+323.7 ps at SS, and the early end lies 22 ps below the 280 ps floor.
