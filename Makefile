@@ -281,7 +281,7 @@ bench:
 # and the target fails if any did.
 OWN_CHECKS := scan-sim scan-sim-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
-signoff: $(PNR)/11_final.gds $(PNR)/8_grt.congestion.png
+signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png
 	@failed=""; \
 	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

@@ -162,3 +162,5 @@ access on M2 before judging placement density.
 Not run: the ECO, final and GDS stages, the whole sign-off run, the scan
 shift simulation and the clock and cell scripts on a final layout, and
 gate-level simulation.
+
+The pass was finished, with the placement and routing fixes it called for, in :doc:`routed`.

@@ -6,7 +6,8 @@ Every run that decided something, newest last. Setup figures are at SS in the
 ``func`` mode with the specification's uncertainty and 5% derates. The trials
 time ideal clocks with placement parasitics after an in-memory
 ``repair_design``. The first pass times propagated clocks with global-route
-parasitics, and hold at FF.
+parasitics, and hold at FF. The routed pass gives the sign-off's own
+figures on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,17 @@ parasitics, and hold at FF.
      - +5.0 ps at FF (global route)
      - 0
      - 16,164 after the router's fifth iteration (unfinished)
+   * - :doc:`routed`
+     - ``3647113``
+     - GDS and a whole sign-off run
+     - 134,282
+     - 19,019 (final, no fill)
+     - 58.0% (final)
+     - +17.2 (sign-off, every mode and corner)
+     - 0.0
+     - +1.2 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -130,3 +130,50 @@ The project's scripts on the final layout
 ``-bad`` targets were run on the same layout and each failed as it must.
 The port-register window is the one miss: 82 registers arrive from 257.9 to
 323.7 ps at SS, and the early end lies 22 ps below the 280 ps floor.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/kittery_ce.toml -j 10 --record`` on the final
+database and GDS took 26 minutes (``routed/signoff_run_1.txt`` keeps its
+lines). It wrote ``runs/signoff.csv``. The verdict::
+
+   SIGNOFF FAIL kittery_ce (not signed off): 24 passed; failed: rtl, crossings, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold pass in both modes at every corner, with the worst setup
+slack +17.2 ps (``func``, SS) and the worst hold slack +1.2 ps (FF). DRC,
+LVS (traced metal, since the kit has no LVS deck), routing (no router
+marker, open or short), grid, IR drop (2.10%), power (190.2 mW, 121.5 mW of
+it in the macros' Liberty), equivalence with the synthesized netlist,
+gate-level simulation, structure, the SDC checks and the port skew
+(21.5 ps against 30) pass. The four failures, each now a row in
+``signoff/pending``::
+
+   FAIL  crossings    9 of 10 items passed, 297 s
+           fail reset/rst_core_n: presetn to u_rst_p.stage1: stage 1 of 2 (u_rst_p.stage1) must feed one flip-flop of its own clock and nothing else, and feeds u_rst_p.released, u_rst_p.rst, ...
+   FAIL  electrical   10 of 13 items passed, 952 s
+           fail slew/func/SS: 58 pins over; worst u_outfifo/entry_data[21]$_DFF_P_/D 0.4387 ns (at most 0.32), g_lane[1].u_lane/_3928_/Y 0.4314 ns (at most 0.32)
+           fail port_buffers: 33 ports meet logic with no buffer or pad between: in_first, in_ready, in_train, out_credit, out_valid and 28 more
+   FAIL  rtl          5 of 6 items passed, 980 s
+           fail registers: 6408 of 11811 registers' next states differ from the RTL: u_phase.group_word[1][0], u_phase.group_word[1][10], ... and 6403 more
+   FAIL  clocks       20 of 22 items passed, 1504 s
+           fail slew/func/TT: 63.169 ps (at most 60), u_outfifo/entry_data[10]$_DFF_P_/CLK; 2 of 13787 pins over
+
+The crossing failure is an RTL defect that the freeze let through: the
+``released`` flop added to ``ce_reset_sync`` for ``in_ready`` takes
+``!stage1``, so each synchronizer's first stage feeds two flops. It calls
+for ``released <= !rst``, which under the freeze comes as an ECO on the
+routed database (the flop's D taken from the ``rst`` flop's inverted
+output) with its RTL patch beside it. The slew misses and
+the unbuffered ports call for port buffers after the floorplan and a
+``repair_design`` in the ECO stage. The two fast clock pins at the FIFO
+need a stronger leaf or a smaller cluster in the FIFO's tree.
+
+Before this run, a check of the first pass's layout (abutting stacks,
+placement, macros, grid, antenna, routing, DRC and LVS only, with
+``--only``) showed the same results for those checks apart from the four
+M4 markers at the stacked spectrum macros, which the gap removed.
+
+Not run or not judged here: hand-off views, which the block does not have
+yet; DRC outside the 90 windows that the run sampled; the macros' own
+layout, which does not exist.

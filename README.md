@@ -8,19 +8,18 @@ first-pass decisions, and sends soft 64-QAM symbols to the decoder on the east
 through a credit port. It is one flat ASAP7 block with four equalizer lanes
 and 18 SRAM macros, built for 1.125 GHz at SS (0.63 V, 100 C).
 
-![Placed layout after the clock tree](runs/first-pass/cts.png)
+![Routing layers of the final GDS](runs/routed/final_gds.png)
 
 **Status: not signed off.** The RTL is frozen at commit `3647113` (declared
-in `doc/plan.rst`). The first pass has taken it through scan stitching, the
-clock tree with its skew schedule, repair at SS and FF and global routing
-with no overflow. Detailed routing of that pass did not finish in the
-session: after five iterations 16,164 violations remained (64,107 after the
-first), mostly end-of-line keep-outs and shorts on M2, so there is no routed database, ECO, GDS or whole sign-off run
-yet, and every layout, timing and deck check of the sign-off stays open in
-`signoff/pending` with its current figure. Figures below come from the RTL of
-`3647113` and the flow of `85f360c`, in the runs named in `runs/index.rst`.
-The project's own clock and cell figures were taken on the global-route
-database and are marked as estimates.
+in `doc/plan.rst`). The first pass has now run from synthesis to GDS: scan
+stitching, the clock tree with its skew schedule, repair at SS and FF,
+global routing with no overflow, detailed routing with no violation, the
+scripted ECO, fill and GDS. The whole sign-off run on that layout passed 24
+checks and failed four (`rtl`, `crossings`, `clocks`, `electrical`), each
+listed in `signoff/pending` with its figure. Setup and hold are met in both
+modes at SS, TT and FF. Figures below come from the RTL of `3647113`, the
+layout stages of `00dc1a7` to `379364c`, and the sign-off run recorded in
+`runs/signoff.csv` at `5ef9070` (`runs/routed.rst`).
 
 ## Targets and results
 
@@ -28,22 +27,28 @@ database and are marked as estimates.
 |---|---|---|---|
 | Sustained throughput | at most 500 core cycles a block | 499.5 | bench `workload`, seed 1 |
 | Pilot to R1 in every lane | at most 16 cycles | 16 (asserted in every run) | bench, all runs |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff --only coverage` |
-| Macros placed | 18, 5,617.9 µm² | 18, 5,617.9 µm² | first-pass |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | routed, sign-off run |
+| Macros placed | 18, 5,617.9 µm² | 18, 5,617.9 µm² | routed, sign-off run |
 | Cells at synthesis | about 50,000 (estimate), sign-off ceiling 150,000 | 134,282 (13,787 flops) | first-pass |
-| Starting utilization | 53% | 53.04% (core 244.728 × 174.690 µm) | first-pass, `check_cells` |
-| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes on the repaired netlist | first-pass |
-| clk_core insertion | at most 350 ps | 349.6 ps latest sink at SS | first-pass, global route, placement parasitics (estimate) |
-| Port registers | 280 to 350 ps | 253.8 to 322.3 ps (miss) | same (estimate) |
-| Skew outside the schedule | at most 80 ps | 57.3 ps at SS, 73.3 at FF | same (estimate) |
-| Scheduled offsets | within 20 ps of intent at SS, at most 120 ps | spectrum -95.5 (miss), weight -79.6, FIFO write -67.8 (miss) against -60, -60, -40; not trusted, see the run | same (estimate) |
-| Hold buffers | under 10% of cell area | 1.63% | first-pass, global route |
-| SLVT share | at most 28% of cells | 2.94% | first-pass, global route |
-| Global-route overflow | 0 | 0 | first-pass |
-| Setup at SS, global route | met | -310.5 ps, 553 endpoints | first-pass |
-| Hold at FF, global route | met | +5.0 ps | first-pass |
-| Setup and hold, routed, every mode and corner | met | not measured (detailed routing unfinished) | |
-| Static IR drop | 3% a rail | not measured (no sign-off run yet) | |
+| Cells in the final layout | | 136,033 (19,018.8 µm², no fill) | routed, sign-off run |
+| Starting utilization | 53% | 53.04% (core 244.728 × 174.690 µm) | routed, `check_cells` |
+| Final utilization | | 58.01% | routed, sign-off run |
+| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes on the final netlist | routed, `scan-sim` |
+| clk_core insertion | at most 350 ps | 327.7 ps latest sink at SS | routed, `check_clocks` |
+| Port registers | 280 to 350 ps | 257.9 to 323.7 ps (miss) | routed, `check_clocks` |
+| Skew outside the schedule | at most 80 ps | 42.6 ps at SS, 42.1 at FF | routed, `check_clocks` |
+| Scheduled offsets | within 20 ps of intent at SS, at most 120 ps | spectrum -77.5, weight -62.7, FIFO write -35.2 against -60, -60, -40 (FF -38.1, -26.3, -19.2) | routed, `check_clocks` |
+| Hold buffers | under 10% of cell area | 1.35% | routed, `check_cells` |
+| SLVT share | at most 28% of cells | 3.53% | routed, `check_cells` |
+| Global-route overflow | 0 | 0 | routed |
+| Detailed-route violations | 0 | 0 | routed, sign-off run |
+| Setup, both modes | met at every corner | +17.2 ps at SS in `func` (worst) | routed, sign-off run |
+| Hold, both modes | met at every corner | +1.2 ps at FF (worst) | routed, sign-off run |
+| Power | | 190.2 mW (121.5 mW in the macros' Liberty) | routed, sign-off run |
+| Static IR drop | 3% a rail | 2.10% (14.7 mV) | routed, sign-off run |
+| DRC | clean | 0 judged markers on the deck's sampled windows | routed, sign-off run |
+| Clock pin slew at TT | at most 60 ps | 63.2 ps on 2 of 13,787 pins (miss) | routed, sign-off run |
+| Slew at SS | Liberty's 320 ps | 58 pins over, worst 438.7 ps (miss) | routed, sign-off run |
 
 ## What is closed and what is open
 
@@ -52,38 +57,46 @@ Closed:
   plan review table (`doc/design_review.rst`).
 - RTL of every unit, frozen at `3647113`; our own macro models, the bit-true
   reference model and the self-checking testbench (12 runs, all passing),
-  coverage (99.5% of lines, 99.1% of branches), the mutant bars, and the
-  four-state Icarus check.
+  coverage (99.5% of lines, 99.1% of branches), the mutant bars, the
+  four-state Icarus check, and the bench on the synthesized and final
+  netlists (`gatesim`).
 - Constraints for `func` and `shift` with every crossing bounded.
-- Synthesis, floorplan, macros and pins, power grid, placement with ten scan
-  chains, the clock tree with the skew schedule, repair at SS and FF and
-  global routing, each a Tcl stage that saves its database and has run on
-  the frozen netlist. The detailed routing, ECO, final and GDS stages are
-  written, and only detailed routing has run (unfinished).
+- The flow from synthesis to GDS, each stage a Tcl script that saves its
+  database: floorplan, macros and pins, power grid, placement with ten scan
+  chains, the clock tree with the skew schedule, repair at SS and FF, global
+  routing, detailed routing, the timing ECO on the routed layout, fill and
+  GDS (`make gds`), with `make signoff` for the whole sequence.
+- A whole sign-off run of the routed block with its record in
+  `runs/signoff.csv`: setup and hold in both modes at every corner, DRC,
+  LVS, routing, IR drop, power, equivalence with the synthesized netlist and
+  24 checks in all pass.
 - The project's own checks, each shown to fail on a bad input: the floorplan
   and scan check (CI), the scan shift simulation, the clock script
   (insertion, port registers, skew, schedule) and the cell script (hold
   buffers, SLVT, utilization).
 
-Open:
-- Detailed routing (M2 crowding, see `runs/first-pass.rst`), the ECO, final
-  and GDS stages on this database, the whole sign-off run with its record in
-  `runs/signoff.csv`, and the routed figures of every target.
-  `signoff/pending` lists each check that waits for them.
-- Port registers land from 253.8 ps at SS, below the 280 ps floor
-  (placement-parasitic estimate on the global-route database). The scheduled
-  groups read 8 to 36 ps early in the same estimate, which is not trusted
-  (see `runs/first-pass.rst`). In the tree stage's own figures the lane 3
-  weight pair is 45 ps late, because one root buffer drives the whole trunk;
-  splitting the trunk at the root is the next change to the tree stage.
-- Setup at SS misses by 310 ps with global-route parasitics, now in the lane
-  weight update; the tracker's CORDIC paths follow.
-- The FIFO macros are moved onto the M4 track grid in the routing stage; the
-  macro stage should place them there.
-- Tie cells are spread one a load in the routing stage; this belongs in the
-  floorplan stage.
-- Gate-level simulation, hand-off views (Liberty) and the outline fixed in
-  the floorplan script.
+Open (`signoff/pending`):
+- `crossings`: each reset synchronizer's first stage also feeds the flop
+  that opens the port gate after reset (`released <= !stage1` in
+  `ce_reset_sync`), so a metastable first stage could be seen two ways. This
+  RTL defect was found by the first whole run after the freeze. The fix
+  (`released <= !rst`) comes, as the plan's freeze rule says, as an ECO on
+  the routed database with its RTL patch beside it, and has not been made.
+- `rtl`: 6,408 of 11,811 registers were not shown equal to the RTL; 6,355 of
+  them were not matched by name and 53 (`u_phase.group_word[1]`) differed.
+  The cause is described in `runs/routed.rst`.
+- `electrical`: 58 pins exceed the 320 ps slew limit at SS, and 33 ports
+  meet logic without a buffer. The flow inserts no port buffers, and the
+  ECO stage does not repair slew yet.
+- `clocks`: two clock pins at the output FIFO see 63.2 ps of slew at TT,
+  against 60 ps.
+- The project's port-register window: 82 port registers arrive from 257.9
+  to 323.7 ps at SS, below the 280 ps floor. The sign-off's own port check
+  (within 30 ps of the mean) passes with 21.5 ps.
+- Tie cells are spread one a load in the routing stage, and the FIFO macros
+  are moved onto the M4 track grid there; both belong in the floorplan
+  stages.
+- Hand-off views (Liberty) of the block.
 
 ## Using it
 
@@ -99,6 +112,7 @@ link to a folder elsewhere.
 | `make place` | Floorplan, macros and pins, power grid, placement with the scan swap and stitching |
 | `make cts`, `repair`, `grt`, `route`, `eco`, `final` | The stages after placement, each from the one before |
 | `make gds` | Everything to `build/pnr/11_final.gds` |
+| `make picture` | The routing layers of the GDS drawn to `build/pnr/11_final_gds.png` |
 | `make signoff` | Everything to GDS, then the whole sign-off run with `--record`, the scan shift simulation and the clock and cell scripts, each with its bad-input case (hours) |
 | `make check-floorplan` | The floorplan and scan-chain check on the placed database (CI) |
 | `make scan-sim`, `check-clocks`, `check-cells` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
@@ -125,13 +139,19 @@ link to a folder elsewhere.
   macro, and `ce_weight_ram` does not stack macros. Only four lanes are built.
 - Yosys merges equal registers even under `keep`, so duplicated flops meant
   to split a fanout only stay apart when their inputs differ.
-- The clock tree stage balances on placement parasitics, and the routed
-  offsets have not been measured yet.
-- The ECO, final and GDS stages and the `make signoff` target are written
-  but have not run, since the pass stopped in detailed routing. Of their
-  parts only the shift simulation (on the repaired netlist) and the clock and
-  cell scripts (on the global-route database) have been run.
+- The clock tree stage balances on placement parasitics. On the routed
+  layout the spectrum columns came out 17.5 ps earlier than intended, within
+  the 20 ps tolerance but close to it.
+- `make signoff` has not run in one piece from a clean checkout. Its stages
+  ran one by one in this pass, the layout stages in a second build folder
+  while the first pass's database was taken through the ECO and final stages
+  to try the sign-off's layout checks (`runs/routed.rst`).
+- The stage picture of the final database draws filler cells like the north
+  band's cells, so `runs/routed/route.png` (before fill) and the GDS picture
+  are the ones to read.
 - The routing demand map counts global-route guides against tracks, so its
-  percentages are a proxy (peak 121%) while the router reports no overflow.
+  percentages are a proxy (peak 62.5%) while the router reports no overflow.
+- The DRC deck ran on 90 of the die's 450 windows, as the sign-off samples
+  them, and the macros have no layout of their own.
 - The macros have a typical-only view, so every figure that rests on their
   timing is an estimate.
