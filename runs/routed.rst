@@ -164,7 +164,18 @@ The crossing failure is an RTL defect that the freeze let through: the
 ``!stage1``, so each synchronizer's first stage feeds two flops. It calls
 for ``released <= !rst``, which under the freeze comes as an ECO on the
 routed database (the flop's D taken from the ``rst`` flop's inverted
-output) with its RTL patch beside it. The slew misses and
+output) with its RTL patch beside it. The ``rtl`` failure comes from register names, not from a difference in
+function. Yosys widens unpacked register arrays into memories
+(``OPT_MEM_WIDEN`` in the synthesis log) and maps them to flops named by
+memory word, so the netlist's ``u_phase.group_word[1][0]`` is driven by the
+selection of pilots 32 to 39, which is the RTL's ``group_word[4][0]``, and
+the check pairs the two by name. The same holds for ``pilot_word``, the
+lanes' ``v_re`` and ``v_im``, the CORDIC stages, the divider's quotient and
+the training rows. The 6,355 unmatched registers read these and could not be
+proved. The three scalar registers among the 53 that differ
+(``u_input.half_state[0]``, ``g_lane[0].u_lane.sw_valid``,
+``u_phase.rot_r1``) were not traced. The fix is a synthesis step that keeps
+the RTL's element names. The slew misses and
 the unbuffered ports call for port buffers after the floorplan and a
 ``repair_design`` in the ECO stage. The two fast clock pins at the FIFO
 need a stronger leaf or a smaller cluster in the FIFO's tree.

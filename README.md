@@ -82,9 +82,14 @@ Open (`signoff/pending`):
   RTL defect was found by the first whole run after the freeze. The fix
   (`released <= !rst`) comes, as the plan's freeze rule says, as an ECO on
   the routed database with its RTL patch beside it, and has not been made.
-- `rtl`: 6,408 of 11,811 registers were not shown equal to the RTL; 6,355 of
-  them were not matched by name and 53 (`u_phase.group_word[1]`) differed.
-  The cause is described in `runs/routed.rst`.
+- `rtl`: 6,408 of 11,811 registers were not shown equal to the RTL. Yosys
+  widens unpacked register arrays (`group_word`, `pilot_word`, the CORDIC
+  stages, `v_re` and others) into memories and maps them to flops named by
+  memory word, so the netlist's `u_phase.group_word[1][0]` holds the RTL's
+  `group_word[4][0]`. The 53 pairs that differ are such names, and the
+  6,355 unmatched registers read them. Equivalence between the synthesized
+  and final netlists passes. Synthesis must keep the RTL's element names,
+  which needs a new synthesis and layout.
 - `electrical`: 58 pins exceed the 320 ps slew limit at SS, and 33 ports
   meet logic without a buffer. The flow inserts no port buffers, and the
   ECO stage does not repair slew yet.
