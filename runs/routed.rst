@@ -146,7 +146,22 @@ LVS (traced metal, since the kit has no LVS deck), routing (no router
 marker, open or short), grid, IR drop (2.10%), power (190.2 mW, 121.5 mW of
 it in the macros' Liberty), equivalence with the synthesized netlist,
 gate-level simulation, structure, the SDC checks and the port skew
-(21.5 ps against 30) pass. The four failures, each now a row in
+(21.5 ps against 30) pass. The worst setup and hold path of each mode and corner, taken from the run's
+timing reports by ``scripts/worst_paths.py``, are in
+``routed/worst_paths.txt``:
+
+===== ====== ============ ============
+Mode  Corner Setup ps     Hold ps
+===== ====== ============ ============
+func  SS     +17.2        +11.4
+func  TT     +216.8       +11.0
+func  FF     +270.5       +1.2
+shift SS     +619.2       +11.4
+shift TT     +704.8       +11.0
+shift FF     +752.1       +1.2
+===== ====== ============ ============
+
+The four failures, each now a row in
 ``signoff/pending``::
 
    FAIL  crossings    9 of 10 items passed, 297 s
@@ -179,6 +194,12 @@ the RTL's element names. The slew misses and
 the unbuffered ports call for port buffers after the floorplan and a
 ``repair_design`` in the ECO stage. The two fast clock pins at the FIFO
 need a stronger leaf or a smaller cluster in the FIFO's tree.
+
+With those four rows in ``signoff/pending`` the run was repeated in full
+with ``--record`` (30 minutes, ``routed/signoff_run_2.txt``). It gave the
+same figures, so ``runs/signoff.csv`` is unchanged, and the verdict::
+
+   SIGNOFF OPEN kittery_ce (not signed off): 24 passed; open: rtl, crossings, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Before this run, a check of the first pass's layout (abutting stacks,
 placement, macros, grid, antenna, routing, DRC and LVS only, with

@@ -14,12 +14,12 @@ and 18 SRAM macros, built for 1.125 GHz at SS (0.63 V, 100 C).
 in `doc/plan.rst`). The first pass has now run from synthesis to GDS: scan
 stitching, the clock tree with its skew schedule, repair at SS and FF,
 global routing with no overflow, detailed routing with no violation, the
-scripted ECO, fill and GDS. The whole sign-off run on that layout passed 24
-checks and failed four (`rtl`, `crossings`, `clocks`, `electrical`), each
-listed in `signoff/pending` with its figure. Setup and hold are met in both
+scripted ECO, fill and GDS. The whole sign-off run on that layout passes 24
+checks and ends `SIGNOFF OPEN`: four checks (`rtl`, `crossings`, `clocks`,
+`electrical`) fail, each listed in `signoff/pending` with its figure. Setup and hold are met in both
 modes at SS, TT and FF. Figures below come from the RTL of `3647113`, the
-layout stages of `00dc1a7` to `379364c`, and the sign-off run recorded in
-`runs/signoff.csv` at `5ef9070` (`runs/routed.rst`).
+layout stages of `00dc1a7` to `379364c`, and the sign-off runs recorded in
+`runs/signoff.csv` (`runs/routed.rst`).
 
 ## Targets and results
 
