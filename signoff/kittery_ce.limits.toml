@@ -105,3 +105,9 @@ max = 500
 [[goal]]
 figure = "macro_area_um2"
 min = 5617.9
+
+# Outline fixed at RTL freeze: core 244.728 x 174.690 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44560
+max = 44600
