@@ -16,6 +16,12 @@ export VERILOG_FILES
 export SDC_FILE ?= $(KITTERY_ROOT)/constraints/kittery_ce_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
+# Register arrays
+# An unpacked array read into a memory is widened by word and mapped to flops named by
+# memory word, so group_word[4] came out as group_word[1]. Memories are inferred only where
+# a style attribute asks, and every other array keeps its element names.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
 # Macros
 # The wrappers instantiate the kit's fakeram and fakeregfile macros, which stay black boxes.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \

@@ -10,7 +10,8 @@ module ce_reset_sync (
 
   // These are the only flops of the design with an asynchronous reset.
   // The released flop is the complement of rst for a single port gate, so that
-  // gate is not left at the far end of the reset tree.
+  // gate is not left at the far end of the reset tree. It follows rst, not
+  // stage1, so a metastable first stage feeds one flop only.
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
       stage1 <= 1'b1;
@@ -19,7 +20,7 @@ module ce_reset_sync (
     end else begin
       stage1 <= 1'b0;
       rst <= stage1;
-      released <= !stage1;
+      released <= !rst;
     end
   end
 
