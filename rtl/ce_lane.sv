@@ -41,6 +41,8 @@ module ce_lane #(
 );
 
   localparam int J = 960 / LANES;
+  localparam int WEIGHT_WORDS = (J + 1) / 2;
+  localparam int WEIGHT_BITS = (WEIGHT_WORDS > 128) ? 8 : 7;
   localparam int DEPTH = 12;
   localparam logic [1:0] PASS1 = 2'd0;
   localparam logic [1:0] PASS2 = 2'd1;
@@ -183,14 +185,14 @@ module ce_lane #(
 
   // Weight bank read, timed so the word arrives with u
   logic [1:0] wgt_read;
-  logic [6:0] wgt_raddr;
+  logic [WEIGHT_BITS-1:0] wgt_raddr;
   logic [63:0] wgt_rdata [2];
   logic signed [15:0] w_re [5:7];
   logic signed [15:0] w_im [5:7];
   logic signed [15:0] wt_re;
   logic signed [15:0] wt_im;
 
-  assign wgt_raddr = issue[3].j[7:1];
+  assign wgt_raddr = issue[3].j[WEIGHT_BITS:1];
 
   for (genvar p = 0; p < 2; p++) begin : g_wgt_read
     assign wgt_read[p] = valid[3] && issue[3].kind != COPY && issue[3].j[0] == 1'(p);
@@ -424,7 +426,7 @@ module ce_lane #(
   logic [1:0] copy_hit;
   logic [1:0] refine_hit;
   logic [1:0] wgt_write;
-  logic [6:0] wgt_waddr [2];
+  logic [WEIGHT_BITS-1:0] wgt_waddr [2];
   logic [63:0] wgt_wdata [2];
   logic [63:0] wgt_wmask [2];
 
@@ -435,12 +437,12 @@ module ce_lane #(
     assign copy_hit[p] = copy_write && issue[3].j[0] == 1'(p);
     assign refine_hit[p] = refine_write && issue[DEPTH].j[0] == 1'(p);
     assign wgt_write[p] = copy_hit[p] | refine_hit[p];
-    assign wgt_waddr[p] = copy_hit[p] ? issue[3].j[7:1] : issue[DEPTH].j[7:1];
+    assign wgt_waddr[p] = copy_hit[p] ? issue[3].j[WEIGHT_BITS:1] : issue[DEPTH].j[WEIGHT_BITS:1];
     assign wgt_wdata[p] = {word, copy_hit[p] ? word : {w_next_im, w_next_re}};
     assign wgt_wmask[p] = copy_hit[p] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_0000_FFFF_FFFF;
   end
 
-  ce_weight_ram u_wgt0 (
+  ce_weight_ram #(.DEPTH(WEIGHT_WORDS)) u_wgt0 (
     .wclk(clk),
     .we(wgt_write[0]),
     .waddr(wgt_waddr[0]),
@@ -452,7 +454,7 @@ module ce_lane #(
     .rdata(wgt_rdata[0])
   );
 
-  ce_weight_ram u_wgt1 (
+  ce_weight_ram #(.DEPTH(WEIGHT_WORDS)) u_wgt1 (
     .wclk(clk),
     .we(wgt_write[1]),
     .waddr(wgt_waddr[1]),

@@ -1,11 +1,18 @@
 // Bit-true transaction model of the Kittery-CE slice
 package ce_model_pkg;
 
+`ifdef CE_LANES
+  localparam int LANES = `CE_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int SUBCARRIERS = 960;
   localparam int J = SUBCARRIERS / LANES;
   localparam int JLAST = J - 9;
   localparam int BLOCK_BEATS = SUBCARRIERS / 2;
+  localparam int BEAT_SYMBOLS = 4;
+  localparam int EAST_BEATS = SUBCARRIERS / BEAT_SYMBOLS;
+  localparam int BLOCK_CYCLES = (2 * J + 20 > BLOCK_BEATS) ? 2 * J + 20 : BLOCK_BEATS;
   localparam int PILOTS = 60;
   localparam int PILOT_SPACING = 16;
   localparam int CREDITS = 16;
@@ -261,7 +268,7 @@ package ce_model_pkg;
   class ce_block_out;
     int          seq;
     int          epoch;
-    logic [79:0] beats [J];
+    logic [79:0] beats [EAST_BEATS];
     bit          droppable;
     longint      done_cycle;
     int          theta;
@@ -494,7 +501,7 @@ package ce_model_pkg;
           k = LANES * j + l;
           equalize(sample_i[k], sample_q[k], c, s, weight_i[k], weight_q[k],
                    u_i, u_q, z_i, z_q, d_i, d_q);
-          out.beats[j][20 * l +: 20] = pack_symbol(z_i, z_q);
+          out.beats[k / BEAT_SYMBOLS][20 * (k % BEAT_SYMBOLS) +: 20] = pack_symbol(z_i, z_q);
           if (cfg.lms_en) begin
             e_i = d_i - z_i;
             e_q = d_q - z_q;

@@ -58,7 +58,11 @@ module kittery_ce_tb;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
 
+`ifdef CE_LANES
+  kittery_ce #(.LANES(LANES)) dut (
+`else
   kittery_ce dut (
+`endif
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_dec    (clk_dec),
@@ -289,7 +293,7 @@ module kittery_ce_tb;
   function automatic string lane_text(logic [79:0] beat);
     string text;
     text = "";
-    for (int l = 0; l < LANES; l++) begin
+    for (int l = 0; l < BEAT_SYMBOLS; l++) begin
       text = {text, $sformatf(" (%0d,%0d)", field10(beat[20 * l +: 10]), field10(beat[20 * l + 10 +: 10]))};
     end
     return text;
@@ -330,10 +334,10 @@ module kittery_ce_tb;
       fail($sformatf("block %0d beat %0d: got%s, expected%s", east_block.seq, east_position,
                      lane_text(data), lane_text(east_block.beats[east_position])));
     end
-    if (last !== (east_position == J - 1)) begin
+    if (last !== (east_position == EAST_BEATS - 1)) begin
       fail($sformatf("block %0d beat %0d: out_last %0b", east_block.seq, east_position, last));
     end
-    if (east_position == J - 1) begin
+    if (east_position == EAST_BEATS - 1) begin
       blocks_checked++;
       east_block = null;
     end
@@ -454,8 +458,8 @@ module kittery_ce_tb;
       for (int l = 0; l < LANES; l++) begin
         k = LANES * j + l;
         if (k % PILOT_SPACING != 0) begin
-          z_i = field10(block.beats[j][20 * l +: 10]);
-          z_q = field10(block.beats[j][20 * l + 10 +: 10]);
+          z_i = field10(block.beats[k / BEAT_SYMBOLS][20 * (k % BEAT_SYMBOLS) +: 10]);
+          z_q = field10(block.beats[k / BEAT_SYMBOLS][20 * (k % BEAT_SYMBOLS) + 10 +: 10]);
           symbols_checked++;
           if (slice(z_i) != source.symbol_i[k] || slice(z_q) != source.symbol_q[k]) symbol_errors++;
         end
@@ -1032,7 +1036,7 @@ module kittery_ce_tb;
           spacing = first_cycles[i] - first_cycles[i - 1];
           if (spacing < spacing_min) spacing_min = spacing;
           if (spacing > spacing_max) spacing_max = spacing;
-          if (spacing < 500) fail($sformatf("workload: block %0d taken %0d cycles after the one before", i, spacing));
+          if (spacing < BLOCK_CYCLES) fail($sformatf("workload: block %0d taken %0d cycles after the one before", i, spacing));
         end
       end
       $display("data block spacing in frames 1 to 3: %0d to %0d cycles", spacing_min, spacing_max);
