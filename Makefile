@@ -18,9 +18,9 @@ TESTS := $(BUILD)/check_floorplan
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC ?= constraints/kittery_ce_func.sdc
 CONFIG := signoff/kittery_ce.toml
-# The tree is built to the intended offsets only, so achieved figures written back into the
-# table do not start it again.
-SCHEDULE = $(shell cut -d, -f1-3 constraints/skew_schedule.csv | sha256sum | cut -c1-16)
+# The tree is built to the intended offsets only, so achieved figures and the comment lines
+# written back into the table do not start it again.
+SCHEDULE = $(shell grep -v '^\#' constraints/skew_schedule.csv | cut -d, -f1-3 | sha256sum | cut -c1-16)
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line.
 # DFFHQx4 has no scan twin, which leaves every flop a DFFHQN.
@@ -276,19 +276,24 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Full sign-off
-# Rebuilds everything to GDS, runs the sign-off command and records its figures, then the
-# project's own scripts with their bad-input cases. Every part runs even when one fails,
+# Rebuilds everything to GDS and the hand-off views, runs the sign-off command and records its
+# figures, then the project's own scripts with their bad-input cases. The clock script writes
+# the achieved offsets into the skew schedule table. Every part runs even when one fails,
 # and the target fails if any did.
-OWN_CHECKS := scan-sim scan-sim-bad check-clocks check-clocks-bad check-cells check-cells-bad
+OWN_CHECKS := check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
+  check-cells check-cells-bad
 
-signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png
+signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
 	@failed=""; \
 	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check UPDATE_SCHEDULE=1 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
 	echo "Sign-off and the project's own checks passed"
 
 ci:
 	.ci/run
+
+include flow/views.mk
+include flow/lanes.mk

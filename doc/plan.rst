@@ -16,10 +16,10 @@ This document is the specification. The RTL, the reference model in
 this document is corrected first. Port and register tables are in
 :doc:`interface`, and the review of the plan is in :doc:`design_review`.
 
-The RTL is frozen at commit ``3647113``. From there on the netlist, the
-outline below and the latencies in this document stay as they are, and a
-change to the function comes as an ECO on the routed database, with its
-RTL change as a patch beside it.
+The RTL is frozen at commit ``3647113``. From there on the outline below and
+the latencies in this document stay as they are, and each change is listed
+in the freeze record (section Freeze record) with the report that called for
+it.
 
 Data flow
 =========
@@ -634,3 +634,54 @@ Static IR           3% of 0.7 V at the typical corner                           
 
 Figures that rest on the macros' Liberty are estimates, because the kit ships
 a typical-only abstract view of them.
+
+Freeze record
+=============
+
+The routed pass of the frozen RTL (``runs/routed.rst``) ended with two
+faults that only a new netlist could mend, so both changes below went through
+a new synthesis and layout of the whole block rather than an ECO on the old
+routed database. A functional ECO on that database would have patched the
+reset synchronizers and still left every register array named by memory
+word, which the ``rtl`` check cannot match. The outline stays at its frozen
+size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15
+
+   * - Change
+     - Called for by
+     - Commit
+   * - ``ce_reset_sync``: the ``released`` flop follows ``rst`` instead of
+       ``stage1``, so the first stage feeds one flop only. ``in_ready`` opens
+       one core cycle later and still falls as soon as ``rst_core_n`` is low.
+     - The ``crossings`` report of the routed pass's whole sign-off run:
+       each reset synchronizer's first stage fed two flops.
+     - ``503cbbf``
+   * - Synthesis reads unpacked arrays as registers, not memories
+       (``--no-implicit-memories``), so every array element keeps its RTL
+       name.
+     - The ``rtl`` report of the same run: 6,408 of 11,811 registers
+       unmatched, since flops were named by widened memory word.
+     - ``503cbbf``
+
+The new synthesis has 131,103 cells, against 134,282 at the freeze, with the
+same 13,787 flops.
+
+========================================== ================= ===================== ==========
+Unit                                       Module            Cells                 Flops
+========================================== ================= ===================== ==========
+``g_lane[0..3]``                           ``ce_lane``       20,310 to 20,312 each 1,660 each
+``u_phase``                                ``ce_phase``      26,093                3,640
+``u_train``                                ``ce_train``      18,840                2,391
+``u_regs``                                 ``ce_regs``       1,785                 426
+``u_outfifo``                              ``ce_outfifo``    1,051                 258
+``u_input``                                ``ce_input``      979                   231
+``u_sched``                                ``ce_sched``      666                   104
+``u_east``                                 ``ce_east``       408                   88
+``u_rst_core``, ``u_rst_dec``, ``u_rst_p`` ``ce_reset_sync`` 8 each                3 each
+Top level                                                    11                    0
+Total                                                        131,103               13,787
+========================================== ================= ===================== ==========
+

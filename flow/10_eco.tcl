@@ -21,23 +21,121 @@ read_spef -corner ff $pnr_dir/10_eco_before.spef
 
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-utl::info FLW 90 [format "Routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF." $setup_before $hold_before]
+set slew_before [sta::max_slew_violation_count]
+utl::info FLW 90 [format "Routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew misses." \
+  $setup_before $hold_before $slew_before]
+set block [ord::get_db_block]
+
+# Clock trim
+# The tree was balanced on placement parasitics. On the extracted layout each port group and
+# each scheduled macro column is brought back to its target by changing the flavour of the
+# buffers ahead of it, which leaves every cell in its place and every wire as it is.
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+proc mean_late {pins} {
+  mean [lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+proc load_pins {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+  }
+  return $pins
+}
+proc chain_of {prefix} {
+  global block
+  set cells {}
+  for {set index 0} {[set inst [$block findInst ${prefix}_$index]] ne "NULL"} {incr index} {
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set trim_report {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clk_core_port_gate_* $name] && ![string match clk_core_free_ports_* $name]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]+} $name _ label
+  set pins [load_pins $inst]
+  set before_error [port_window_error $pins]
+  lassign [trim_clock_group [concat [chain_of clk_core_delay_$label] [list $inst]] [list port_window_error $pins]] \
+    error swaps
+  lassign [arrival_window $pins] early late
+  lappend trim_report [format "Port group %s: %.1f ps off the window's middle, then %.1f (%.1f to %.1f ps),\
+    %d flavour changes" $name [expr {-$before_error}] [expr {-$error}] $early $late $swaps]
+}
+
+set schedule {}
+set table [open $root/constraints/skew_schedule.csv]
+foreach line [split [read $table] "\n"] {
+  if {[string match #* $line] || [string match group,* $line] || $line eq ""} {
+    continue
+  }
+  lassign [split $line ,] group sinks intended
+  dict set schedule $group $intended
+}
+close $table
+set registers [lmap pin [all_registers -clock clk_core -clock_pins] {
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set pin
+}]
+set register_mean [mean_late $registers]
+proc column_error {pins offset} {
+  global register_mean
+  expr {$register_mean + $offset - [mean_late $pins]}
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_macro_(.+)_leaf$} [$inst getName] -> key]} {
+    continue
+  }
+  set offset ""
+  dict for {group intended} $schedule {
+    if {[string match ${group}_* $key]} {
+      set offset $intended
+    }
+  }
+  if {$offset eq ""} {
+    continue
+  }
+  set pins [load_pins $inst]
+  set before_error [column_error $pins $offset]
+  set cells [concat [list [$block findInst clk_macro_$key] $inst] [chain_of clk_macro_delay_$key]]
+  lassign [trim_clock_group $cells [list column_error $pins $offset]] error swaps
+  lappend trim_report [format "Macro column %s: %.1f ps off its offset of %s ps, then %.1f, %d flavour changes" \
+    $key [expr {-$before_error}] $offset [expr {-$error}] $swaps]
+}
+foreach line $trim_report {
+  utl::info FLW 93 $line
+}
+set hold_trimmed [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_trimmed [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 94 [format "Trimmed clocks: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF." $setup_trimmed $hold_trimmed]
 
 # Timing ECO
-# Setup misses at SS and hold misses at FF are mended on the routed layout, by sizing and
-# buffering only: pin swaps, cloning and buffer removal are left out, since they move a
+# Slew and capacitance misses, setup misses at SS and hold misses at FF are mended on the
+# routed layout, by sizing and buffering only: pin swaps, cloning and buffer removal are left out, since they move a
 # load from one routed net to another without a new cell to show it. Cells that are new or
 # resized are legalized around the locked rest. Every net on such a cell loses its wires and
 # is routed again, and every other wire stays.
-set setup_eco [expr {$setup_before < 0}]
-set hold_eco [expr {$hold_before < 0}]
-if {$setup_eco || $hold_eco} {
-  set block [ord::get_db_block]
+set setup_eco [expr {$setup_trimmed < 0}]
+set hold_eco [expr {$hold_trimmed < 0}]
+set slew_eco [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+if {$setup_eco || $hold_eco || $slew_eco} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  if {$slew_eco} {
+    repair_design -slew_margin 10 -cap_margin 10
+    set setup_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+    set hold_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+  }
   if {$setup_eco} {
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal -verbose
@@ -80,7 +178,7 @@ if {$setup_eco || $hold_eco} {
   global_route -end_incremental
   detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
 } else {
-  utl::info FLW 92 "No setup miss at SS and no hold miss at FF on the routed layout, so the ECO changes nothing."
+  utl::info FLW 92 "No setup, hold or design rule miss on the routed layout, so the ECO changes no cell."
 }
 
 write_db $pnr_dir/10_eco.odb
@@ -88,5 +186,12 @@ write_db $pnr_dir/10_eco.odb
 set report [open $pnr_dir/10_eco.rpt w]
 puts $report "Stage 10_eco"
 puts $report ""
-puts $report [format "Before: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF (extracted)" $setup_before $hold_before]
+puts $report [format "Before: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew misses (extracted)" \
+  $setup_before $hold_before $slew_before]
+puts $report ""
+puts $report "Clock trim"
+foreach line $trim_report {
+  puts $report "  $line"
+}
+puts $report [format "After the trim: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup_trimmed $hold_trimmed]
 close $report

@@ -38,18 +38,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tap density
-# Taps scale with the core's area, so a trial floorplan measures their share first.
+# Floorplan
 set target_utilization 0.53
-set aspect 1.4
 set margin 2.160
-proc core_size {area} {
-  global aspect row_height site_width
-  set width [expr {sqrt($area * $aspect)}]
-  set width [expr {round($width / (4 * $site_width)) * 4 * $site_width}]
-  set height [expr {round($area / $width / $row_height) * $row_height}]
-  list $width $height
-}
 proc make_floorplan {width height} {
   global margin site
   initialize_floorplan \
@@ -63,17 +54,12 @@ proc insert_taps {} {
 }
 
 set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
-lassign [core_size [expr {$placed_area / $target_utilization}]] width height
-make_floorplan $width $height
-insert_taps
-set tap_share [expr {[dict get [area_summary] taps] / [core_area]}]
-tapcell_ripup
-foreach row [$block getRows] {
-  odb::dbRow_destroy $row
-}
 
 # Core
-lassign [core_size [expr {$placed_area / ($target_utilization - $tap_share)}]] width height
+# The outline was sized from the netlist until RTL freeze, for 53% at placement, and is
+# fixed since then.
+set width 244.728
+set height 174.690
 make_floorplan $width $height
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer

@@ -82,8 +82,11 @@ foreach lane [lsort -integer [dict keys $spectrum]] {
 
 # Output FIFO
 # Both macros face west toward the FIFO logic, so the eastern one gets a channel for its pins.
+# They stand on the lane macros' M4 track grid, counted from the core's bottom edge. Measured
+# down from the top edge they stood 18 nm off it, so none of their 210 pins was on a track
+# (DRT-0418) and detailed routing found no path into their packed pin edges (DRT-0255).
 set fifo_channel 6.48
-set fifo_y [expr {$core_y1 - $weight_height}]
+set fifo_y [expr {$core_y0 + floor(($core_y1 - $weight_height - $core_y0) / $m4_pitch) * $m4_pitch}]
 set fifo_west_x [expr {$core_x1 - 2 * $weight_width - $fifo_channel}]
 dict set planned [[dict get $fifo lo] getName] [list $fifo_west_x $fifo_y R0]
 dict set planned [[dict get $fifo hi] getName] [list [expr {$core_x1 - $weight_width}] $fifo_y R0]

@@ -128,6 +128,51 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 31 "$swapped flops swapped for scan twins."
 scan_stitch
+
+# Port buffers
+# Every data port meets one buffer at its pin, so that the chip's wire into the block sees
+# a known load and the block's inputs a known drive. The clock ports keep their own trees.
+# The buffers are placed at their pins. The nets between pin and buffer are marked, so that
+# repair neither buffers them nor removes the buffer. Marked buffers would stop repair
+# from buffering the nets that they load (RSZ-3006).
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers [lmap inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set inst
+}]
+set core [$block getCoreArea]
+foreach inst $port_buffers {
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      $net setDoNotTouch 1
+    }
+  }
+  if {$pin_box eq ""} {
+    utl::error FLW 35 "Port buffer [$inst getName] is on no port."
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+
+  # A buffer beside a region joins it, since the legalizer keeps cells of no group out.
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+    }
+  }
+}
+utl::info FLW 36 "[llength $port_buffers] port buffers placed at their pins."
 global_connect
 
 # Detailed placement

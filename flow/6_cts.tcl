@@ -141,12 +141,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clk_core trunk
-# The trunk runs east to west along the top of the lane strips. The root buffer sits where
-# the trunk meets the line down from the clock pin, and each strip and each shared unit gets
-# a tap buffer on the trunk, above its sinks. A tap drives its unit's clock gates directly,
-# and a buffer of its own for the unit's free-running registers, so that the gated and the
-# free trees start level and are balanced apart.
+# Regions
+# The trunk runs along the top of the lane strips, and each strip's branch starts at its
+# middle. The regions then come off, since the cells have found their units.
 set lane_region [[$block findGroup lane0] getRegion]
 set trunk_y [expr {[um [[lindex [$lane_region getBoundaries] 0] yMax]] + 0.27}]
 set strip_x {}
@@ -157,6 +154,120 @@ foreach group [$block getGroups] {
   }
 }
 release_regions
+
+# Tie cells
+# Synthesis leaves one tie cell for each constant, so a single TIEHI drove the 64 write-mask
+# pins of a FIFO macro from the far side of the macro, and detailed routing found no path
+# into the packed pin edge (DRT-0255). Each load gets a tie cell of its own beside it. This
+# waits until the regions are off: with them, the legalizer could not fit the 7,298 ties at
+# the weight macros' pin edges (DPL-0017), and with the ties in global placement the placer
+# diverged (GPL-0305).
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
+# Design rules before the tree
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+
+# Port registers
+# A register that takes data from an input port, or drives an output port, with no register
+# between must see clk_core inside the port window, which lies later than the rest of the
+# tree. These registers leave their units' trees for groups of their own: the free ones
+# hang on a buffer of their own, and the gated ones on copies of their clock gates with the
+# same enables. The port tap then places all of them at one balance point.
+set port_names {}
+set async_pins {}
+foreach pin [all_registers -async_pins] {
+  dict set async_pins [get_full_name $pin] 1
+}
+set data_inputs [lmap port [all_inputs -no_clocks] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  set port
+}]
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+  if {[dict exists $async_pins [get_full_name [get_property $path endpoint]]]} {
+    continue
+  }
+  set clock_pin [get_property $path endpoint_clock_pin]
+  if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+    dict set port_names [get_full_name $clock_pin] 1
+  }
+}
+set data_outputs [lmap port [all_outputs] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  set port
+}]
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if {[llength [get_ports -quiet [get_full_name $start]]] > 0} {
+    continue
+  }
+  foreach clock_pin [get_pins -of_objects [$start instance] -filter "is_clock==1 && direction==input"] {
+    dict set port_names [get_full_name $clock_pin] 1
+  }
+}
+proc is_port_register {iterm} {
+  global port_names
+  set pin [sta::find_pin [$iterm getName]]
+  expr {$pin ne "" && $pin ne "NULL" && [dict exists $port_names [get_full_name $pin]]}
+}
+
+set core_net [net_of_port clk_core]
+set port_free {}
+set port_gated {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isInputSignal] && [is_register [$sink getInst]] && [is_port_register $sink]} {
+        dict lappend port_gated [$inst getName] $sink
+      }
+    }
+  } elseif {[is_register $inst] && [is_port_register $iterm]} {
+    lappend port_free $iterm
+  }
+}
+foreach iterm $port_free {
+  $iterm disconnect
+}
+set port_starts {}
+foreach iterm $port_free {
+  dict lappend port_starts [branch_of [$iterm getInst]] free $iterm
+}
+dict for {gate sinks} $port_gated {
+  set original [$block findInst $gate]
+  regsub -all {[^A-Za-z0-9_]+} $gate _ label
+  set copy [odb::dbInst_create $block [$original getMaster] clk_core_port_gate_$label]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$original findITerm $pin] getNet]
+  }
+  set gated [odb::dbNet_create $block clk_core_port_gate_${label}_net]
+  $gated setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $gated
+  }
+  lassign [centroid $sinks] x y
+  place_at $copy $x $y
+  dict lappend port_starts [branch_of $original] gate $copy
+}
+set port_count [expr {[llength $port_free] + [llength [concat {*}[dict values $port_gated]]]}]
+utl::info FLW 50 "$port_count port registers on clk_core: [llength $port_free] free-running,\
+  [expr {$port_count - [llength $port_free]}] behind [dict size $port_gated] copied clock gates."
+
+# clk_core trunk
+# The trunk runs east to west along the top of the lane strips. The root buffer sits where
+# the trunk meets the line down from the clock pin, and each strip and each shared unit gets
+# a tap buffer on the trunk, above its sinks. A tap drives its unit's clock gates directly,
+# and a buffer of its own for the unit's free-running registers, so that the gated and the
+# free trees start level and are balanced apart.
+
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
@@ -164,7 +275,6 @@ set clock_port [$block findBTerm clk_core]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
-set core_net [net_of_port clk_core]
 set branch_sinks {}
 foreach iterm [$core_net getITerms] {
   dict lappend branch_sinks [branch_of [$iterm getInst]] $iterm
@@ -232,6 +342,58 @@ dict for {branch sinks} $branch_sinks {
     [llength $sinks] [llength $free]]
 }
 
+# Port taps
+# The port registers lie in several units across the north band. With one tap and one tree
+# for all of them, their arrivals spread over 69 ps at SS, as wide as the window, so each
+# unit's port registers get a tap on the trunk above them and a group of their own. The
+# derates alone spread one register's early and late arrivals over 45 ps, so a group's
+# registers must lie within about 20 ps of each other. One strong buffer driving a group's
+# registers without a tree was worse (72 ps over the group) than a tree below it (65).
+set port_groups {}
+dict for {branch starts} $port_starts {
+  set sinks {}
+  foreach {kind item} $starts {
+    if {$kind eq "free"} {
+      lappend sinks $item
+    } else {
+      lappend sinks {*}[lmap iterm [[[$item findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+    }
+  }
+  lassign [centroid $sinks] x y
+  set x [expr {min(max($x, $core_x0 + 2), $core_x1 - 4)}]
+  set port_net [odb::dbNet_create $block clk_core_ports_$branch]
+  $port_net setSigType CLOCK
+  new_buffer $tap_master clk_core_tap_ports_$branch [trunk_at $x] $port_net $x $trunk_y
+
+  set free {}
+  foreach {kind item} $starts {
+    if {$kind eq "free"} {
+      lappend free $item
+      continue
+    }
+    [$item findITerm CLK] connect $port_net
+    set gated_net [[$item findITerm GCLK] getNet]
+    dict set groups [$item getName] [list [$item findITerm CLK] [sta_pins [register_clock_pins $gated_net]]]
+    dict set port_groups [$item getName] 1
+  }
+  if {[llength $free] > 0} {
+    set free_net [odb::dbNet_create $block clk_core_ports_${branch}_free]
+    $free_net setSigType CLOCK
+    foreach iterm $free {
+      $iterm connect $free_net
+    }
+    lassign [centroid $free] free_x free_y
+    set buffer [new_buffer $tap_master clk_core_free_ports_$branch $port_net $free_net $free_x $free_y]
+    dict set groups clk_core_free_ports_$branch [list [$buffer findITerm A] [sta_pins [register_clock_pins $free_net]]]
+    dict set port_groups clk_core_free_ports_$branch 1
+    lappend tree_nets [$free_net getName]
+  }
+  utl::info FLW 51 [format "Port tap %s at (%.1f, %.1f), %d port registers." $branch $x $trunk_y [llength $sinks]]
+}
+
 set dec_registers [sta_pins [register_clock_pins [net_of_port clk_dec]]]
 
 # Trees below the taps
@@ -246,8 +408,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Leaf clusters are kept small, since a leaf of the FIFO's write registers came out at 63 ps
+# of slew at TT on the routed layout, over the 60 ps limit.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_master -buf_list $tree_masters \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -270,25 +434,33 @@ set means [group_means]
 dict for {name mean} $means {
   utl::info FLW 48 [format "Group %s: mean register arrival %.1f ps from the tree alone." $name $mean]
 }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
+set latest [tcl::mathfunc::max {*}[lmap name [dict keys $means] {
+  if {[dict exists $port_groups $name]} continue
+  dict get $means $name
+}]]
 set chain_count {}
+set chains {}
+proc lengthen {name} {
+  global groups chain_count chains block delay_master
+  set start [lindex [dict get $groups $name] 0]
+  set input [$start getNet]
+  set count [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]
+  regsub -all {[^A-Za-z0-9_]+} $name _ label
+  set net [odb::dbNet_create $block clk_core_delay_${label}_${count}_net]
+  $net setSigType CLOCK
+  $start disconnect
+  $start connect $net
+  lassign [[$start getInst] getLocation] x y
+  dict lappend chains $name [new_buffer $delay_master clk_core_delay_${label}_$count $input $net [um $x] [um $y]]
+  dict set chain_count $name [incr count]
+}
 for {set round 0} {$round < 24} {incr round} {
   set short 0
   dict for {name mean} $means {
-    if {$latest - $mean <= $half_step} {
+    if {[dict exists $port_groups $name] || $latest - $mean <= $half_step} {
       continue
     }
-    set start [lindex [dict get $groups $name] 0]
-    set input [$start getNet]
-    set count [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]
-    regsub -all {[^A-Za-z0-9_]+} $name _ label
-    set net [odb::dbNet_create $block clk_core_delay_${label}_${count}_net]
-    $net setSigType CLOCK
-    $start disconnect
-    $start connect $net
-    lassign [[$start getInst] getLocation] x y
-    new_buffer $delay_master clk_core_delay_${label}_$count $input $net [um $x] [um $y]
-    dict set chain_count $name [incr count]
+    lengthen $name
     incr short
   }
   if {$short == 0} {
@@ -297,6 +469,26 @@ for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
   set means [group_means]
 }
+
+# Port groups
+# Each port group's chain grows until the middle of its early and late arrivals lies within
+# half a buffer of the middle of the port window. The buffers ahead of it then change flavour
+# to bring it within a few ps.
+dict for {name unused} $port_groups {
+  set pins [lindex [dict get $groups $name] 1]
+  for {set round 0} {$round < 24 && [port_window_error $pins] > $half_step} {incr round} {
+    lengthen $name
+    estimate_parasitics -placement
+  }
+  set cells [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+  lappend cells [[lindex [dict get $groups $name] 0] getInst]
+  lassign [trim_clock_group $cells [list port_window_error $pins]] error swaps
+  lassign [arrival_window $pins] early late
+  utl::info FLW 52 [format "Port group %s: %.1f to %.1f ps at SS, %.1f ps off the window's middle,\
+    %d delay buffers, %d flavour changes." $name $early $late [expr {-$error}] [llength $cells] $swaps]
+}
+
+set means [group_means]
 dict for {name mean} $means {
   utl::info FLW 43 [format "Group %s: mean register arrival %.1f ps, %d delay buffers." $name $mean \
     [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]]
@@ -418,9 +610,25 @@ for {set round 0} {$round < 24} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Column trim
+# The chain's buffers and the column's two buffers then change flavour until the column
+# lies within a few ps of its target. The register means stay as they are meanwhile.
+set register_mean [dict create clk_core [mean_arrival $core_registers] clk_dec [mean_arrival $dec_registers]]
+proc column_offset_error {key} {
+  global columns register_mean
+  set column [dict get $columns $key]
+  set target [expr {[dict get $register_mean [dict get $column clock]] + [dict get $column offset]}]
+  expr {$target - [mean_arrival [dict get $column sta_pins]]}
+}
 dict for {key column} $columns {
-  utl::info FLW 45 [format "Macro column %s: %.1f ps from its target, %d delay buffers." $key \
-    [expr {-[column_error $column]}] [dict get $column length]]
+  set cells [list [$block findInst clk_macro_$key] [$block findInst clk_macro_${key}_leaf]]
+  for {set index 0} {$index < [dict get $column length]} {incr index} {
+    lappend cells [$block findInst clk_macro_delay_${key}_$index]
+  }
+  lassign [trim_clock_group $cells [list column_offset_error $key]] error swaps
+  utl::info FLW 45 [format "Macro column %s: %.1f ps from its target, %d delay buffers, %d flavour changes." \
+    $key [expr {-$error}] [dict get $column length] $swaps]
 }
 
 foreach entry $macro_pins {

@@ -12,8 +12,10 @@ estimate_parasitics -placement
 # Repair
 # Setup is repaired at SS and hold at FF, in the same session, with scan_en free. The setup
 # pass is held to the worst tenth of the endpoints, since the paths that miss by hundreds of
-# ps call for RTL changes rather than buffering.
-repair_design
+# ps call for RTL changes rather than buffering. Design rules keep a fifth of the slew limit
+# in hand, since routing lengthens wires: with none, the first pass ended with 58 pins over
+# the limit at SS.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 10 -max_passes 200 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 detailed_placement

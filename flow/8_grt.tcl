@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 # Wire lengths now follow the routes, so design rules, setup and hold are repaired once
 # more and the changed nets are routed again. The setup pass is held to the worst tenth of
 # the endpoints, as after the tree.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 10 -max_passes 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 global_route -start_incremental

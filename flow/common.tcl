@@ -410,3 +410,95 @@ proc stage_picture {stage} {
   exec $python -c $picture_script $pnr_dir/$stage.boxes $pnr_dir/$stage.png
   file delete $pnr_dir/$stage.boxes
 }
+
+# Clock arrivals
+# A pin's late arrival is the worst over the loaded corners, which is SS. Its early arrival
+# at one corner comes from the pin's clock paths, with the SDC's derates.
+proc early_arrival {pin corner} {
+  # The path iterator reads arrivals that are already found, so the search runs first.
+  get_property $pin arrival_min_rise
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name clock]} {
+      continue
+    }
+    if {$name ne $corner} {
+      continue
+    }
+    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+    set found [expr {$found eq "" ? $time : min($found, $time)}]
+  }
+  $paths finish
+  if {$found eq ""} {
+    utl::error FLW 6 "No $corner clock arrives at [get_full_name $pin]."
+  }
+  return $found
+}
+
+# Earliest early and latest late arrival at SS over a list of pins
+proc arrival_window {pins} {
+  set early [tcl::mathfunc::min {*}[lmap pin $pins { early_arrival $pin ss }]]
+  set late [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  list $early $late
+}
+
+# The port window is 280 to 350 ps at SS, and its groups aim at the middle.
+set port_window {280.0 350.0}
+proc port_window_error {pins} {
+  global port_window
+  lassign [arrival_window $pins] early late
+  expr {([lindex $port_window 0] + [lindex $port_window 1]) / 2 - ($early + $late) / 2}
+}
+
+# Clock trim
+# A group's arrival moves in steps of a few ps when a buffer ahead of it changes its
+# threshold flavour. The flavours share footprint and pins, so placement and wires stay.
+# The error script gives the ps that the group should move later (negative: earlier).
+proc vt_swap {inst direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> base vt]} {
+    return 0
+  }
+  set order {SL L R}
+  set next [expr {[lsearch $order $vt] + ($direction eq "later" ? 1 : -1)}]
+  if {$next < 0 || $next >= [llength $order]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $base[lindex $order $next]]
+  return 1
+}
+
+proc trim_clock_group {cells error_script {tolerance 3.0}} {
+  set error [uplevel #0 $error_script]
+  set spent {}
+  set swaps 0
+  while {abs($error) > $tolerance} {
+    set direction [expr {$error > 0 ? "later" : "earlier"}]
+    set moved 0
+    foreach inst $cells {
+      if {[dict exists $spent [$inst getName] $direction]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {![vt_swap $inst $direction]} {
+        dict set spent [$inst getName] $direction 1
+        continue
+      }
+      set next [uplevel #0 $error_script]
+      if {abs($next) < abs($error)} {
+        set error $next
+        set moved 1
+        incr swaps
+        break
+      }
+      $inst swapMaster $master
+      dict set spent [$inst getName] $direction 1
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  list $error $swaps
+}

@@ -8,7 +8,7 @@ proc input_path {name default} {
   }
   return $default
 }
-set final_db [input_path FINAL_DB $pnr_dir/8_final.odb]
+set final_db [input_path FINAL_DB $pnr_dir/11_final.odb]
 set floorplan_db [input_path FLOORPLAN_DB $pnr_dir/2_floorplan.odb]
 
 set failures 0

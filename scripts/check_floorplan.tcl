@@ -372,6 +372,23 @@ proc chain_driver {net} {
   return ""
 }
 
+# The net that a chain of buffers starts from
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set lengths {}
 set broken {}
@@ -386,7 +403,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
       break
     }
     dict set scan_flops [$flop getName] [expr {$chain + 1}]
-    if {[[$flop findITerm SE] getNet] ne $scan_enable} {
+    if {[buffered_source [[$flop findITerm SE] getNet]] ne $scan_enable} {
       lappend broken "[$flop getName] SE is off scan_en"
     }
     incr length
