@@ -36,14 +36,33 @@ proc mean {values} {
 proc mean_late {pins} {
   mean [lmap pin $pins { get_property $pin arrival_max_rise }]
 }
-proc load_pins {inst} {
+
+# Register and macro clock pins below a clock net, through the tree's buffers and gates
+proc clock_sinks {net} {
   set pins {}
-  foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isBlock] || [$master isSequential]} {
       lappend pins [sta::find_pin [$iterm getName]]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[clock_sinks [$output getNet]]
+        }
+      }
     }
   }
   return $pins
+}
+proc load_pins {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  clock_sinks [[$inst findITerm $output] getNet]
 }
 proc chain_of {prefix} {
   global block
