@@ -5,8 +5,8 @@ module kittery_ce_tb;
 
   import ce_model_pkg::*;
 
-  localparam real DEC_PERIOD = 1.3333;
-  localparam real APB_PERIOD = 10.0;
+  localparam real DEC_NOMINAL = 1.3333;
+  localparam real APB_NOMINAL = 10.0;
   localparam int CORE_RESET_MIN = 8;
   localparam int DEC_RESET_MIN = 8;
   localparam int APB_RESET_MIN = 4;
@@ -23,6 +23,8 @@ module kittery_ce_tb;
   string       test_name;
   int unsigned seed;
   real         core_period = 0.8889;
+  real         dec_period = DEC_NOMINAL;
+  real         apb_period = APB_NOMINAL;
   real         core_phase = 0.0;
   real         dec_phase = 0.0;
   real         apb_phase = 0.0;
@@ -33,9 +35,9 @@ module kittery_ce_tb;
   logic        clk_core = 1'b0;
   logic        clk_dec = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_dec_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_dec_n = 1'b1;
+  logic        presetn = 1'b1;
   logic        in_valid;
   logic        in_ready;
   logic [39:0] in_data;
@@ -94,13 +96,21 @@ module kittery_ce_tb;
 
   // Clocks
 
+  // Last edge of each clock, so that a reset never changes on an edge. The generators record
+  // it themselves, because Verilator reads $realtime as zero in an always block on a level.
+  realtime core_edge_time = 0.0;
+  realtime dec_edge_time = 0.0;
+  realtime apb_edge_time = 0.0;
+
   initial begin : core_clock
     wait (clocks_on);
     #(core_phase);
     forever begin
       clk_core = 1'b1;
+      core_edge_time = $realtime;
       #(core_period / 2.0);
       clk_core = 1'b0;
+      core_edge_time = $realtime;
       #(core_period / 2.0);
     end
   end
@@ -110,9 +120,11 @@ module kittery_ce_tb;
     #(dec_phase);
     forever begin
       clk_dec = 1'b1;
-      #(DEC_PERIOD / 2.0);
+      dec_edge_time = $realtime;
+      #(dec_period / 2.0);
       clk_dec = 1'b0;
-      #(DEC_PERIOD / 2.0);
+      dec_edge_time = $realtime;
+      #(dec_period / 2.0);
     end
   end
 
@@ -121,9 +133,11 @@ module kittery_ce_tb;
     #(apb_phase);
     forever begin
       pclk = 1'b1;
-      #(APB_PERIOD / 2.0);
+      apb_edge_time = $realtime;
+      #(apb_period / 2.0);
       pclk = 1'b0;
-      #(APB_PERIOD / 2.0);
+      apb_edge_time = $realtime;
+      #(apb_period / 2.0);
     end
   end
 
@@ -377,7 +391,7 @@ module kittery_ce_tb;
         if (dec_take) dec_outstanding++;
       end
 
-      #(DEC_PERIOD * 0.2);
+      #(dec_period * 0.2);
       consume = 1'b0;
       if (rst_dec_n && dec_buffer > 0) begin
         case (dec_mode)
@@ -546,6 +560,13 @@ module kittery_ce_tb;
 
   function automatic real uniform();
     return real'($urandom) / 4294967296.0;
+  endfunction
+
+  // Period offset of 0.05% to 0.2%, either way
+  function automatic real drift();
+    real size;
+    size = 0.0005 + 0.0015 * uniform();
+    return $urandom_range(1, 0) ? size : -size;
   endfunction
 
   function automatic real gaussian();
@@ -834,15 +855,6 @@ module kittery_ce_tb;
 
   // Resets
 
-  // Last edge of each clock, so that a reset never changes on an edge
-  realtime core_edge_time = 0.0;
-  realtime dec_edge_time = 0.0;
-  realtime apb_edge_time = 0.0;
-
-  always @(clk_core) core_edge_time = $realtime;
-  always @(clk_dec) dec_edge_time = $realtime;
-  always @(pclk) apb_edge_time = $realtime;
-
   function automatic bit near_edge(realtime last, real half_period);
     realtime since;
     since = $realtime - last;
@@ -851,11 +863,20 @@ module kittery_ce_tb;
 
   task automatic clear_of_edges();
     for (int n = 0; n < 20; n++) begin
-      if (!near_edge(core_edge_time, core_period / 2.0) && !near_edge(dec_edge_time, DEC_PERIOD / 2.0)
-          && !near_edge(apb_edge_time, APB_PERIOD / 2.0)) break;
+      if (!near_edge(core_edge_time, core_period / 2.0) && !near_edge(dec_edge_time, dec_period / 2.0)
+          && !near_edge(apb_edge_time, apb_period / 2.0)) break;
       #(0.037);
     end
   endtask
+
+  // A reset synchronizer whose first stage resolves late at the release holds its domain
+  // one more cycle, which is the same at every flop as the pin rising a cycle later. The
+  // reset runs pick this for each pulse from the seed.
+  bit late_release = 1'b0;
+
+  function automatic int late_cycles();
+    return late_release ? int'($urandom_range(1, 0)) : 0;
+  endfunction
 
   task automatic core_reset_pulse(input int cycles);
     clear_of_edges();
@@ -864,7 +885,7 @@ module kittery_ce_tb;
     model.core_reset();
     mark_all_droppable();
     core_reload_pending = 1'b1;
-    repeat (cycles) @(posedge clk_core);
+    repeat (cycles + late_cycles()) @(posedge clk_core);
     #(core_period * 0.3);
     rst_core_n = 1'b1;
   endtask
@@ -878,8 +899,8 @@ module kittery_ce_tb;
       blocks_cut++;
       east_block = null;
     end
-    repeat (cycles) @(posedge clk_dec);
-    #(DEC_PERIOD * 0.3);
+    repeat (cycles + late_cycles()) @(posedge clk_dec);
+    #(dec_period * 0.3);
     rst_dec_n = 1'b1;
     // A block taken at the west port up to here can reach pass 2 before the FIFO
     // write port reopens, so it may be dropped; later ones must arrive whole.
@@ -891,7 +912,7 @@ module kittery_ce_tb;
     presetn = 1'b0;
     if (cfg_in_flight) core_cfg_unknown = 1'b1;
     held_cfg = default_config();
-    repeat (cycles) @(posedge pclk);
+    repeat (cycles + late_cycles()) @(posedge pclk);
     #(3.0);
     presetn = 1'b1;
   endtask
@@ -963,8 +984,12 @@ module kittery_ce_tb;
     end
   endtask
 
-  // Start state: resets low, every other input random
+  // Start state: resets high, every other input random. Each reset falls before the clocks
+  // start, so the synchronizers take the asynchronous assertion from their power-up state.
   task automatic power_up(input int core_length, input int dec_length, input int apb_length);
+    real core_fall;
+    real dec_fall;
+    real apb_fall;
     in_valid = 1'($urandom);
     in_data = {8'($urandom), 32'($urandom)};
     in_first = 1'($urandom);
@@ -977,6 +1002,15 @@ module kittery_ce_tb;
     pwdata = $urandom;
     scan_en = 1'b0;
     scan_in = 10'($urandom);
+    core_fall = 0.1 + 0.4 * uniform();
+    dec_fall = 0.1 + 0.4 * uniform();
+    apb_fall = 0.1 + 0.4 * uniform();
+    fork
+      #(core_fall) rst_core_n = 1'b0;
+      #(dec_fall) rst_dec_n = 1'b0;
+      #(apb_fall) presetn = 1'b0;
+    join
+    #(0.1);
     clocks_on = 1'b1;
     fork
       begin
@@ -986,7 +1020,7 @@ module kittery_ce_tb;
       end
       begin
         repeat (dec_length) @(posedge clk_dec);
-        #(DEC_PERIOD * 0.3);
+        #(dec_period * 0.3);
         dec_random_in_reset = 1'b0;
         rst_dec_n = 1'b1;
       end
@@ -1273,6 +1307,10 @@ module kittery_ce_tb;
     config_at_block(7, REG_NOISE_VAR, 32'd0, REG_STEP, 32'd14);
     config_at_block(8, REG_LEAK, 32'd0, REG_LEAK, 32'd0);
 
+    // NOISE_VAR loaded while training block 9 arrives. The block keeps the value of its first
+    // beat, so a load that reached the later beats would change every weight after it.
+    config_at_block(9, REG_NOISE_VAR, 32'h3000, REG_NOISE_VAR, 32'h3000);
+
     // Status snapshots while blocks flow
     for (int n = 0; n < 6; n++) begin
       apb_read(REG_STAT_BLOCKS, value);
@@ -1401,7 +1439,7 @@ module kittery_ce_tb;
     // FIFO partly full, extra credit in the first cycle after
     while (blocks_checked < 1 || east_block == null || east_position < 60) @(posedge clk_dec);
     @(posedge clk_dec);
-    #(DEC_PERIOD * uniform());
+    #(dec_period * uniform());
     dec_reset_pulse(DEC_RESET_MIN);
     dec_extra_credit = 1'b1;
     dec_mode = DEC_STALL;
@@ -1413,7 +1451,7 @@ module kittery_ce_tb;
     count = blocks_checked;
     while (blocks_checked < count + 2) @(posedge clk_dec);
     wait_dec(100);
-    #(DEC_PERIOD * (0.1 + 0.8 * uniform()));
+    #(dec_period * (0.1 + 0.8 * uniform()));
     dec_reset_pulse(900);
     dec_mode = DEC_RANDOM;
     dec_random_percent = 80;
@@ -1422,7 +1460,7 @@ module kittery_ce_tb;
     // FIFO empty
     dec_mode = DEC_PROMPT;
     @(posedge clk_dec);
-    #(DEC_PERIOD * uniform());
+    #(dec_period * uniform());
     dec_reset_pulse(DEC_RESET_MIN);
     dec_extra_credit = 1'b1;
     push_frame(2);
@@ -1511,7 +1549,7 @@ module kittery_ce_tb;
     confirm_config();
     push_frame(4);
     while (blocks_checked < 1 || east_block == null || east_position < 30) @(posedge clk_dec);
-    #(APB_PERIOD * uniform());
+    #(apb_period * uniform());
     fork
       core_reset_pulse(CORE_RESET_MIN);
       dec_reset_pulse(DEC_RESET_MIN);
@@ -1530,9 +1568,9 @@ module kittery_ce_tb;
     // Each alone at its minimum length, idle
     core_random_point();
     core_reset_pulse(CORE_RESET_MIN);
-    #(DEC_PERIOD * 3.3 * uniform());
+    #(dec_period * 3.3 * uniform());
     dec_reset_pulse(DEC_RESET_MIN);
-    #(APB_PERIOD * 1.7 * uniform());
+    #(apb_period * 1.7 * uniform());
     apb_reset_pulse(APB_RESET_MIN);
     wait_in_ready(3000);
     push_frame(2);
@@ -1566,7 +1604,7 @@ module kittery_ce_tb;
     for (offset = 0; offset < 8; offset++) begin
       write_config(REG_LEAK, 32'(1 + offset % 3), waits);
       repeat (offset) @(posedge pclk);
-      #(APB_PERIOD * uniform());
+      #(apb_period * uniform());
       apb_reset_pulse(APB_RESET_MIN);
       wait_load_idle();
       check_config_reads();
@@ -1585,7 +1623,7 @@ module kittery_ce_tb;
       count = east_starts;
       while (east_starts == count) @(posedge clk_dec);
       wait_dec((seed * 7 + n * 5) % 24);
-      #(DEC_PERIOD * uniform());
+      #(dec_period * uniform());
       dec_reset_pulse(DEC_RESET_MIN);
     end
     drain();
@@ -1612,13 +1650,24 @@ module kittery_ce_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
     if (!$value$plusargs("sweep=%d", sweep_from)) sweep_from = 0;
     void'($urandom(seed));
+
+    // In the reset runs clk_dec and pclk run slightly off their nominal periods, so their phase
+    // against clk_core drifts through a whole cycle every one or two microseconds. At the nominal
+    // periods, near 3:2 and 45:4 of clk_core, the phase hardly moves in a run, and a crossing
+    // that one receiving edge just misses would be missed the same way every time.
+    if (test_name.substr(0, 4) == "reset") begin
+      late_release = 1'b1;
+      dec_period = DEC_NOMINAL * (1.0 + drift());
+      apb_period = APB_NOMINAL * (1.0 + drift());
+    end
     core_phase = core_period * uniform();
-    dec_phase = DEC_PERIOD * uniform();
-    apb_phase = APB_PERIOD * uniform();
+    dec_phase = dec_period * uniform();
+    apb_phase = apb_period * uniform();
     model = new();
     held_cfg = default_config();
     core_cfg = default_config();
-    $display("test %s seed %0d clk_core %0.4f ns", test_name, seed, core_period);
+    $display("test %s seed %0d clk_core %0.4f ns clk_dec %0.5f ns pclk %0.4f ns", test_name, seed, core_period,
+             dec_period, apb_period);
 
     case (test_name)
       "workload": begin
