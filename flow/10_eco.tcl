@@ -152,6 +152,27 @@ if {$setup_eco || $hold_eco || $slew_eco} {
   global_route -start_incremental
   if {$slew_eco} {
     repair_design -slew_margin 10 -cap_margin 10
+
+    # Constant drivers
+    # Synthesis left a few inverters and buffers behind a tie cell, and repair_design leaves
+    # their constant nets alone, so an INVx1 drove 24 loads with 436 ps of slew at SS. Such a
+    # cell with more than a few loads gets four times the drive.
+    foreach inst [$block getInsts] {
+      if {![regexp {^(INV|BUF)x(?:1|2|3|p[0-9]+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> kind vt]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$output getITerms]] <= 5} {
+        continue
+      }
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          $inst swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+          utl::info FLW 96 "[$inst getName] drives a constant to [expr {[llength [$output getITerms]] - 1}] loads, now ${kind}x4."
+        }
+      }
+    }
     set setup_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
     set hold_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
   }
