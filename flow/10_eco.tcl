@@ -36,11 +36,13 @@ global_route -start_incremental
 # Clock leaf slew
 # The tree builder hung ten of the output FIFO's scattered write registers on one leaf net
 # 75 um long, whose far sinks saw 63 ps of slew at TT against 60. The sinks of a tree's
-# leaf net that lie over 20 um from its driver, where one sees over 50 ps at SS, move to a
-# buffer of their own at their centre.
+# leaf net that lie over 20 um from its driver, where one sees over 60 ps at SS, move to a
+# buffer of their own at their centre. The port groups' trees are left alone: split there,
+# the later sinks took 10 ps of setup from the paths they launch, and their slew passes.
 set split 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]] \
+      || [string match *_ports_* [$net getName]]} {
     continue
   }
   set driver ""
@@ -56,7 +58,7 @@ foreach net [$block getNets] {
     continue
   }
   set slowest [tcl::mathfunc::max {*}[lmap iterm $sinks { get_property [sta::find_pin [$iterm getName]] slew_max }]]
-  if {$slowest <= 50.0} {
+  if {$slowest <= 60.0} {
     continue
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
