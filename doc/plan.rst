@@ -520,6 +520,33 @@ the training estimator has two pipelined 16-bit reciprocals. Four lanes stay
 the only count that meets the block rate and the 18 macros, so nothing was
 cut or padded. The sign-off ceiling is 1.5 times the locked 100,000.
 
+Other lane counts
+-----------------
+
+The RTL takes ``LANES`` from 3 to 6, and the built block has four. At
+another count each lane holds J = 960 / ``LANES`` subcarriers, a slot takes
+2J + 20 cycles, and the banks follow. ``make lanes`` runs the bench against
+the model at 3, 5 and 6 lanes, outside CI. Those counts are neither
+synthesized nor timed.
+
+======= ===== ================ ====================== =========================== ======
+Lanes   J     Slot (cycles)    Data block spacing     Macros                      ID
+======= ===== ================ ====================== =========================== ======
+3       320   660              660, set by the slot   26 (every bank stacks two)  ...03
+4       240   500              500                    18                          ...04
+5       192   404              480, set by the input  22                          ...05
+6       160   340              480, set by the input  26                          ...06
+======= ===== ================ ====================== =========================== ======
+
+At three lanes a spectrum bank holds two blocks of 320 samples in two
+``fakeram7_256x32`` selected by address bit 8, and a weight bank holds 160
+words in two ``fakeregfile_128x64`` selected by bit 7, with one flop that
+selects the read data. Each output FIFO word holds ``LANES`` symbols of 20
+bits, with the first flag at bit 20 × ``LANES`` and the last flag above it,
+and the ID register reads ``0x4B43_0000`` plus the lane count. The frame mean
+of the section Slot schedule holds at four lanes; at three it is
+(660N + 492) / (N + 1).
+
 Floorplan
 =========
 
@@ -639,9 +666,9 @@ Freeze record
 =============
 
 The routed pass of the frozen RTL (``runs/routed.rst``) ended with two
-faults that only a new netlist could mend, so both changes below went through
-a new synthesis and layout of the whole block rather than an ECO on the old
-routed database. A functional ECO on that database would have patched the
+faults that only a new netlist could mend, so the first two changes below
+went through a new synthesis and layout of the whole block rather than an ECO
+on the old routed database. A functional ECO on that database would have patched the
 reset synchronizers and still left every register array named by memory
 word, which the ``rtl`` check cannot match. The outline stays at its frozen
 size.
@@ -665,6 +692,17 @@ size.
      - The ``rtl`` report of the same run: 6,408 of 11,811 registers
        unmatched, since flops were named by widened memory word.
      - ``503cbbf``
+   * - ``ce_weight_ram`` stacks a second macro above 128 words, and the
+       lane's weight addresses take their width from the bank depth. At four
+       lanes the logic and every register name are unchanged.
+     - The specification's lane range of 3 to 6: at three lanes a weight
+       bank holds 160 words, and words 128 to 159 overwrote 0 to 31.
+     - ``28d96f1``
+
+After each change the bench, coverage, the mutant bars and the four-state
+run passed again. The layout of the closure pass (``runs/closure.rst``) was
+synthesized from the RTL with all three changes, and its ``rtl`` check
+compares that RTL with the final netlist.
 
 The new synthesis has 131,103 cells, against 134,282 at the freeze, with the
 same 13,787 flops.

@@ -67,6 +67,17 @@ figures on the extracted layout.
      - +1.2 ps at FF (sign-off)
      - 0
      - 0 router markers; deck clean on its sampled windows
+   * - :doc:`closure` (run A)
+     - ``28d96f1``
+     - GDS, views and a whole sign-off run from one clean ``make signoff``
+     - 131,103
+     - 18,908 (final, no fill)
+     - 57.8% (final)
+     - +25.3 (sign-off, every mode and corner)
+     - 0.0
+     - +3.2 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -26,6 +26,17 @@ model = ["models/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# Hand-off views
+# The abstract LEF and the Liberty models are committed from the run that built this
+# layout, and each must equal the one that make views builds from it.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
