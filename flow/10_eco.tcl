@@ -240,8 +240,12 @@ if {$setup_eco || $hold_eco || $slew_eco || $split > 0} {
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal -verbose
   }
-  if {$hold_eco} {
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+  # A split leaf's new net has no extracted wire yet, so its sinks come later once routed:
+  # with a margin of 5 ps, a FIFO write register behind a split missed hold by 6.8 ps at FF
+  # in the final stage. After a split the hold margin is 15 ps.
+  set hold_margin [expr {$split > 0 ? 15 : 5}]
+  if {$hold_eco || $split > 0} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
   }
   # A change of threshold flavour keeps footprint and pins, so only new cells and new sizes
   # count as changes.
