@@ -199,7 +199,13 @@ outside the port groups, which is the FIFO leaf alone::
 
     [INFO FLW-0089] Leaf clknet_4_5__leaf_clk_core_u_outfifo_free: 66.0 ps at SS, 4 of 10 sinks moved to clk_leaf_split_0.
 
-Run C had not finished its sign-off run at this commit, so the figures above are run A's.
+Run C's final stage read setup +21.1 ps at SS but hold -6.8 ps at FF on two
+endpoints, from lane 1's ``sym_data[16]`` to ``u_outfifo/entry_data[36]``,
+one of the registers moved behind the new buffer: the ECO repaired hold with
+5 ps of margin while the new net had no extracted wire. The run was stopped
+before its sign-off run. ``97d1292`` repairs hold with 15 ps of margin after
+a split, and is not yet through a whole run, so the figures above are run
+A's.
 
 
 Checked and not checked

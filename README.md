@@ -95,8 +95,12 @@ Open:
 - `clocks` (sign-off): 6 of 13,787 clock pins see 62.7 ps of slew at TT
   against 60, all on one leaf net of the output FIFO's write registers that
   the tree builder spread over 75 µm. Smaller leaf clusters in the tree stage
-  did not hold it. The ECO stage now splits such a leaf (`3d27171`), and
-  that change is not yet through a whole run.
+  did not hold it. The ECO stage now splits such a leaf (`3d27171`) and
+  repairs hold with 15 ps of margin after a split (`97d1292`). Run C, with
+  the split alone, missed hold by 6.8 ps at FF behind the new buffer
+  (`runs/closure.rst`), and the two changes together are not yet through a
+  whole run, so `make` at this commit builds a layout that no sign-off run
+  has judged.
 - Port-register window (own check): the 66 registers in the port groups
   land within 282.0 to 345.3 ps at SS, but the tree stage did not count the
   `scan_out` pins as ports, so the 15 scan-chain ends that drive them stay in
