@@ -26,71 +26,6 @@ utl::info FLW 90 [format "Routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at F
   $setup_before $hold_before $slew_before]
 set block [ord::get_db_block]
 
-# The cells as routed, and incremental global routing of what changes from here on
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-# Clock leaf slew
-# The tree builder hung ten of the output FIFO's scattered write registers on one leaf net
-# 75 um long, whose far sinks saw 63 ps of slew at TT against 60. The sinks of a tree's
-# leaf net that lie over 20 um from its driver, where one sees over 60 ps at SS, move to a
-# buffer of their own at their centre. The port groups' trees are left alone: split there,
-# the later sinks took 10 ps of setup from the paths they launch, and their slew passes.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]] \
-      || [string match *_ports_* [$net getName]]} {
-    continue
-  }
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || [llength $sinks] < 2} {
-    continue
-  }
-  set slowest [tcl::mathfunc::max {*}[lmap iterm $sinks { get_property [sta::find_pin [$iterm getName]] slew_max }]]
-  if {$slowest <= 60.0} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set far [lmap iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu 20]} continue
-    set iterm
-  }]
-  if {[llength $far] == 0} {
-    continue
-  }
-  set leaf [odb::dbNet_create $block clk_leaf_split_${split}_net]
-  $leaf setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clk_leaf_split_$split]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $leaf
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 89 [format "Leaf %s: %.1f ps at SS, %d of %d sinks moved to clk_leaf_split_%d." \
-    [$net getName] $slowest [llength $far] [llength $sinks] $split]
-  incr split
-}
-
 # Clock trim
 # The tree was balanced on placement parasitics. On the extracted layout each port group and
 # each scheduled macro column is brought back to its target by changing the flavour of the
@@ -209,7 +144,12 @@ utl::info FLW 94 [format "Trimmed clocks: setup WNS %.1f ps at SS, hold WNS %.1f
 set setup_eco [expr {$setup_trimmed < 0}]
 set hold_eco [expr {$hold_trimmed < 0}]
 set slew_eco [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-if {$setup_eco || $hold_eco || $slew_eco || $split > 0} {
+if {$setup_eco || $hold_eco || $slew_eco} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
   if {$slew_eco} {
     repair_design -slew_margin 10 -cap_margin 10
 
@@ -240,20 +180,13 @@ if {$setup_eco || $hold_eco || $slew_eco || $split > 0} {
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal -verbose
   }
-  # A split leaf's new net has no extracted wire yet, so its sinks come later once routed:
-  # with a margin of 5 ps, a FIFO write register behind a split missed hold by 6.8 ps at FF
-  # in the final stage. After a split the hold margin is 15 ps.
-  set hold_margin [expr {$split > 0 ? 15 : 5}]
-  if {$hold_eco || $split > 0} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+  if {$hold_eco} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   }
-  # A change of threshold flavour keeps footprint and pins, so only new cells and new sizes
-  # count as changes.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    regsub {_(SL|L|R)$} [[$inst getMaster] getName] {} size
-    if {[dict exists $before $name] && [regsub {_(SL|L|R)$} [dict get $before $name] {}] eq $size} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -271,7 +204,7 @@ if {$setup_eco || $hold_eco || $slew_eco || $split > 0} {
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         dict set touched [$net getName] $net
       }
     }
@@ -285,8 +218,7 @@ if {$setup_eco || $hold_eco || $slew_eco || $split > 0} {
   global_route -end_incremental
   detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
 } else {
-  global_route -end_incremental
-  utl::info FLW 92 "No setup, hold, design rule or clock slew miss on the routed layout, so the ECO changes no cell."
+  utl::info FLW 92 "No setup, hold or design rule miss on the routed layout, so the ECO changes no cell."
 }
 
 write_db $pnr_dir/10_eco.odb
