@@ -15,15 +15,15 @@ the run reached that stage, so its build is exactly that of ``27fa11f``. Its
 sign-off run passed every check but one: the clock pin slew at TT was 62.7 ps
 on six pins of one leaf net against 60.
 
-Runs B and C are ``make signoff`` on copies of run A's build at later
+Runs B, C and D are ``make signoff`` on copies of run A's build at later
 commits, whose ECO stage also splits slow clock leaves. The stages up to
 detailed routing are run A's, unchanged by content, so make started at the
-ECO stage.
+ECO stage. None of them reached its sign-off run.
 
 The block is not signed off. Run A's layout is the best routed database of
-this pass, and its sign-off leaves one check open, the clock pin slew at TT,
-and one of the project's figures missed, the port-register window of the 15
-scan-chain ends.
+this pass and the one the release is cut from. Its sign-off leaves one check
+open, the clock pin slew at TT, and one of the project's figures missed, the
+port-register window of the 15 scan-chain ends.
 
 Changes and their causes
 ========================
@@ -186,27 +186,40 @@ Power                            190.2 mW                         186.3 mW
 IR drop                          2.10%                            2.03%
 ================================ ================================ ================================
 
-Runs B and C: the clock leaf split
-===================================
+Runs B, C and D: the clock leaf split
+=====================================
 
-Run B (``1f439af``) split every leaf net of the tree whose sinks saw over
-50 ps at SS. That caught the FIFO leaf, one root net of the FIFO tree and
-two nets of the port groups, whose sinks then came later than the trim had
-measured them with the new nets still unextracted. The final stage read
--9.8 ps of setup at SS on 23 endpoints, from ``u_phase/sample_first``, and
-the run was stopped there. Run C (``3d27171``) splits only leaves over 60 ps
-outside the port groups, which is the FIFO leaf alone::
+Each run split the slow leaf in the ECO stage: the sinks of a tree's leaf net
+that lie over 20 µm from its driver move to a new buffer at their centre.
 
-    [INFO FLW-0089] Leaf clknet_4_5__leaf_clk_core_u_outfifo_free: 66.0 ps at SS, 4 of 10 sinks moved to clk_leaf_split_0.
+* Run B (``1f439af``) split every leaf whose sinks saw over 50 ps at SS. That
+  caught the FIFO leaf, a root net of the FIFO tree and two nets of the port
+  groups, whose sinks then came later than the trim had measured them with
+  the new nets unextracted. The final stage read -9.8 ps of setup at SS on 23
+  endpoints, from ``u_phase/sample_first``.
+* Run C (``3d27171``) split only leaves over 60 ps outside the port groups,
+  which is the FIFO leaf alone::
 
-Run C's final stage read setup +21.1 ps at SS but hold -6.8 ps at FF on two
-endpoints, from lane 1's ``sym_data[16]`` to ``u_outfifo/entry_data[36]``,
-one of the registers moved behind the new buffer: the ECO repaired hold with
-5 ps of margin while the new net had no extracted wire. The run was stopped
-before its sign-off run. ``97d1292`` repairs hold with 15 ps of margin after
-a split, and is not yet through a whole run, so the figures above are run
-A's.
+      [INFO FLW-0089] Leaf clknet_4_5__leaf_clk_core_u_outfifo_free: 66.0 ps at SS, 4 of 10 sinks moved to clk_leaf_split_0.
 
+  Its final stage read setup +21.1 ps at SS but hold -6.8 ps at FF on two
+  endpoints, from lane 1's ``sym_data[16]`` to
+  ``u_outfifo/entry_data[36]``, a register behind the new buffer: the ECO
+  repaired hold with 5 ps of margin while the new net had no extracted wire.
+* Run D (``97d1292``) repaired hold with 15 ps of margin after a split. That
+  added or resized 3,453 cells and reopened 6,812 nets, and the ECO's
+  detailed routing stopped in its third iteration with DRT-1231, a pin
+  without an access point.
+
+None of the three reached a sign-off run, and the ECO stage is back to run
+A's (``dcbc5e6``). The split belongs in the tree stage, before routing, where
+its wires are estimated like every other and the repairs that follow see
+them.
+
+Final sign-off run
+==================
+
+A whole sign-off run of run A's build at this commit was under way when this record was committed.
 
 Checked and not checked
 =======================

@@ -21,7 +21,8 @@ TT against 60. One of the project's own figures is missed: 15 of the 81 port
 registers (the scan chains' last flops) arrive from 258.7 ps against the
 280 ps floor. Both are listed in `signoff/pending` with their causes.
 `signoff run --release` cannot pass while they are open. The RTL of these
-figures is `28d96f1`, the flow `27fa11f`.
+figures is `28d96f1` and the flow `27fa11f`, which is also the flow of every
+later commit.
 
 ## Targets and results
 
@@ -82,8 +83,7 @@ Closed:
   pins, power grid, placement with ten scan chains and a buffer at every data
   port, tie cells and the clock tree with the skew schedule and the port
   register groups, repair at SS and FF, global routing, detailed routing, the
-  ECO on the routed layout (clock leaf split, clock trim, design rules, setup
-  and hold), fill and GDS, and the hand-off views (`make views`).
+  ECO on the routed layout (clock trim, design rules, setup and hold), fill and GDS, and the hand-off views (`make views`).
 - The crossings, `rtl` and electrical checks, which the routed pass left
   open, pass.
 - The project's own checks, each shown to fail on a bad input: the floorplan
@@ -94,20 +94,20 @@ Closed:
 Open:
 - `clocks` (sign-off): 6 of 13,787 clock pins see 62.7 ps of slew at TT
   against 60, all on one leaf net of the output FIFO's write registers that
-  the tree builder spread over 75 µm. Smaller leaf clusters in the tree stage
-  did not hold it. The ECO stage now splits such a leaf (`3d27171`) and
-  repairs hold with 15 ps of margin after a split (`97d1292`). Run C, with
-  the split alone, missed hold by 6.8 ps at FF behind the new buffer
-  (`runs/closure.rst`), and the two changes together are not yet through a
-  whole run, so `make` at this commit builds a layout that no sign-off run
-  has judged.
+  the tree builder spread over 75 µm. Three attempts missed it: smaller leaf
+  clusters in the tree stage (run A), and a split of that leaf in the ECO
+  stage, which cost setup when the port groups' leaves were split too (run
+  B), then hold behind the new buffer (run C), then the ECO route with
+  15 ps of hold margin (run D, DRT-1231). The flow is back to run A's, which
+  built this layout. A split belongs in the tree stage, before routing.
 - Port-register window (own check): the 66 registers in the port groups
   land within 282.0 to 345.3 ps at SS, but the tree stage did not count the
   `scan_out` pins as ports, so the 15 scan-chain ends that drive them stay in
   their units' trees, from 258.7 ps. The fix is to count them in the tree
   stage's port search, which needs a new layout from the tree on.
-- Release 1.0 is cut from this layout without `SIGNOFF PASS`, since the two
-  items above remain.
+- Release 1.0 is cut from this layout, the best routed database, without
+  `SIGNOFF PASS`, since the two items above remain. `signoff run --release`
+  cannot pass while they are open.
 
 ## Using it
 
