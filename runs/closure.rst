@@ -219,7 +219,15 @@ them.
 Final sign-off run
 ==================
 
-A whole sign-off run of run A's build at this commit was under way when this record was committed.
+A whole sign-off run of run A's build at ``77374b9``, whose flow is run
+A's and whose pending list holds only the open items, ended
+``SIGNOFF OPEN``: 29 passed, among them ``rebuilt`` (the committed LEF and
+Liberty models equal the ones built from the layout) and ``record`` (every
+figure within 2% of ``runs/signoff.csv``), with ``clocks`` open on the slew
+at TT (the tool's lines in ``closure/signoff_final.txt``)::
+
+    OPEN  clocks       20 of 22 items passed, 1525 s
+    SIGNOFF OPEN kittery_ce (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
 
 Checked and not checked
 =======================

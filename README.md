@@ -19,8 +19,10 @@ which the routed pass left open, and setup and hold in both modes at SS, TT
 and FF. One check stays open: 6 of 13,787 clock pins see 62.7 ps of slew at
 TT against 60. One of the project's own figures is missed: 15 of the 81 port
 registers (the scan chains' last flops) arrive from 258.7 ps against the
-280 ps floor. Both are listed in `signoff/pending` with their causes.
-`signoff run --release` cannot pass while they are open. The RTL of these
+280 ps floor. Both are listed in `signoff/pending` with their causes. A whole sign-off
+run of that build at `77374b9`, with only these items pending, ends
+`SIGNOFF OPEN`: 29 passed, open: clocks. `signoff run --release` cannot pass
+while they are open. The RTL of these
 figures is `28d96f1` and the flow `27fa11f`, which is also the flow of every
 later commit.
 
