@@ -107,9 +107,9 @@ Open:
   `scan_out` pins as ports, so the 15 scan-chain ends that drive them stay in
   their units' trees, from 258.7 ps. The fix is to count them in the tree
   stage's port search, which needs a new layout from the tree on.
-- Release 1.0 is cut from this layout, the best routed database, without
-  `SIGNOFF PASS`, since the two items above remain. `signoff run --release`
-  cannot pass while they are open.
+- Release 1.0 is commit `77374b9`, cut from this layout, the best routed
+  database, without `SIGNOFF PASS`, since the two items above remain.
+  `signoff run --release` cannot pass while they are open, and was not run.
 
 ## Using it
 
