@@ -169,6 +169,36 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 
+# Sinks by location
+# A list of clock pins is cut in halves across its longer side until each part spans at
+# most the given length, width and height together.
+proc sink_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc bisect_sinks {iterms span} {
+  lassign [sink_span $iterms] width height
+  if {[llength $iterms] < 2 || $width + $height <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set parts {}
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    lappend parts {*}[bisect_sinks [lmap entry $part {lindex $entry 0}] $span]
+  }
+  return $parts
+}
 # Port registers
 # A register that takes data from an input port, or drives an output port, with no register
 # between must see clk_core inside the port window, which lies later than the rest of the
@@ -176,42 +206,65 @@ repair_design -slew_margin 20 -cap_margin 10
 # hang on a buffer of their own, and the gated ones on copies of their clock gates with the
 # same enables. The port tap then places all of them at one balance point.
 set port_names {}
+set scan_registers {}
 set async_pins {}
 foreach pin [all_registers -async_pins] {
   dict set async_pins [get_full_name $pin] 1
+}
+# scan_en is left out, since it is free here and reaches every scan flop, while functional
+# mode holds it low. scan_in and scan_out count too: in functional mode as well, a chain's
+# first flop takes scan_in at its scan input and its last flop drives scan_out, so both are
+# port registers. Run A left them out, and the 15 of them on clk_core arrived from 258.7 ps.
+# The data ports are searched first, and a register that only a scan port reaches is marked,
+# since it lies away from its unit's other port registers.
+proc find_port_registers {inputs outputs} {
+  global async_pins
+  set found {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    if {[dict exists $async_pins [get_full_name [get_property $path endpoint]]]} {
+      continue
+    }
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+      dict set found [get_full_name $clock_pin] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[llength [get_ports -quiet [get_full_name $start]]] > 0} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [$start instance] -filter "is_clock==1 && direction==input"] {
+      dict set found [get_full_name $clock_pin] 1
+    }
+  }
+  return $found
 }
 set data_inputs [lmap port [all_inputs -no_clocks] {
   if {[string match scan_* [get_full_name $port]]} continue
   set port
 }]
-foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 \
-    -endpoint_path_count 1] {
-  if {[dict exists $async_pins [get_full_name [get_property $path endpoint]]]} {
-    continue
-  }
-  set clock_pin [get_property $path endpoint_clock_pin]
-  if {$clock_pin ne "" && $clock_pin ne "NULL"} {
-    dict set port_names [get_full_name $clock_pin] 1
-  }
-}
 set data_outputs [lmap port [all_outputs] {
   if {[string match scan_* [get_full_name $port]]} continue
   set port
 }]
-foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 1000000 \
-    -endpoint_path_count 10000 -unique_paths_to_endpoint] {
-  set start [get_property $path startpoint]
-  if {[llength [get_ports -quiet [get_full_name $start]]] > 0} {
-    continue
-  }
-  foreach clock_pin [get_pins -of_objects [$start instance] -filter "is_clock==1 && direction==input"] {
-    dict set port_names [get_full_name $clock_pin] 1
+set port_names [find_port_registers $data_inputs $data_outputs]
+dict for {name unused} [find_port_registers [get_ports scan_in*] [get_ports scan_out*]] {
+  if {![dict exists $port_names $name]} {
+    dict set port_names $name 1
+    dict set scan_registers $name 1
   }
 }
 proc is_port_register {iterm} {
   global port_names
   set pin [sta::find_pin [$iterm getName]]
   expr {$pin ne "" && $pin ne "NULL" && [dict exists $port_names [get_full_name $pin]]}
+}
+proc is_scan_register {iterm} {
+  global scan_registers
+  dict exists $scan_registers [get_full_name [sta::find_pin [$iterm getName]]]
 }
 
 set core_net [net_of_port clk_core]
@@ -239,6 +292,7 @@ set port_starts {}
 foreach iterm $port_free {
   dict lappend port_starts [branch_of [$iterm getInst]] free $iterm
 }
+utl::info FLW 55 "[dict size $scan_registers] port registers reached only from scan ports."
 dict for {gate sinks} $port_gated {
   set original [$block findInst $gate]
   regsub -all {[^A-Za-z0-9_]+} $gate _ label
@@ -349,6 +403,13 @@ dict for {branch sinks} $branch_sinks {
 # derates alone spread one register's early and late arrivals over 45 ps, so a group's
 # registers must lie within about 20 ps of each other. One strong buffer driving a group's
 # registers without a tree was worse (72 ps over the group) than a tree below it (65).
+# The 44 input registers of u_input lie along 127 um of the edge, and a tree over them all
+# spread them over 70 ps at SS after the tree stage, as wide as the window. A unit's free
+# port registers are therefore cut into parts of at most port_span, each on a buffer and a
+# tree of its own, and each part is balanced to the window on its own. The registers that
+# only a scan port reaches fall into parts of their own in this way, since they lie away
+# from their units' other port registers.
+set port_span 40.0
 set port_groups {}
 dict for {branch starts} $port_starts {
   set sinks {}
@@ -379,17 +440,20 @@ dict for {branch starts} $port_starts {
     dict set groups [$item getName] [list [$item findITerm CLK] [sta_pins [register_clock_pins $gated_net]]]
     dict set port_groups [$item getName] 1
   }
-  if {[llength $free] > 0} {
-    set free_net [odb::dbNet_create $block clk_core_ports_${branch}_free]
+  set part_count 0
+  foreach part [expr {[llength $free] > 0 ? [bisect_sinks $free $port_span] : {}}] {
+    set label ${branch}_$part_count
+    set free_net [odb::dbNet_create $block clk_core_ports_${label}_free]
     $free_net setSigType CLOCK
-    foreach iterm $free {
+    foreach iterm $part {
       $iterm connect $free_net
     }
-    lassign [centroid $free] free_x free_y
-    set buffer [new_buffer $tap_master clk_core_free_ports_$branch $port_net $free_net $free_x $free_y]
-    dict set groups clk_core_free_ports_$branch [list [$buffer findITerm A] [sta_pins [register_clock_pins $free_net]]]
-    dict set port_groups clk_core_free_ports_$branch 1
+    lassign [centroid $part] free_x free_y
+    set buffer [new_buffer $tap_master clk_core_free_ports_$label $port_net $free_net $free_x $free_y]
+    dict set groups clk_core_free_ports_$label [list [$buffer findITerm A] [sta_pins [register_clock_pins $free_net]]]
+    dict set port_groups clk_core_free_ports_$label 1
     lappend tree_nets [$free_net getName]
+    incr part_count
   }
   utl::info FLW 51 [format "Port tap %s at (%.1f, %.1f), %d port registers." $branch $x $trunk_y [llength $sinks]]
 }
@@ -414,6 +478,82 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_master -buf_
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Leaf split
+# The builder's clusters bound the lowest level only. A net one level up that drives
+# registers directly can still spread far: in run A one leaf of the output FIFO reached
+# 10 registers over 75 um and came out at 62.7 ps of slew at TT on the routed layout, over
+# the 60 ps limit, with two port-group leaves of 134 and 145 um at 61.3 and 59.6 ps. Those
+# three read 73 to 78 ps here at SS, and the next 58 ps. A leaf whose slowest register sees
+# more than split_slew at SS is cut in halves across its longer side until each part spans
+# at most split_span, and each part beyond the first gets a copy of the leaf's buffer, beside
+# its registers and driven from the same net, so that it keeps the leaf's depth.
+set split_slew 50.0
+set split_span 40.0
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {![is_register [$iterm getInst]]} {
+          set sinks {}
+          break
+        }
+        lappend sinks $iterm
+      }
+    }
+    if {$driver ne "" && [llength $sinks] > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+  return $leaves
+}
+proc worst_sink_slew {sinks} {
+  tcl::mathfunc::max {*}[lmap iterm $sinks {get_property [sta::find_pin [$iterm getName]] slew_max}]
+}
+set split_count 0
+foreach leaf [leaf_nets] {
+  lassign $leaf net driver sinks
+  set slew [worst_sink_slew $sinks]
+  if {$slew <= $split_slew} {
+    continue
+  }
+  set parts [bisect_sinks $sinks $split_span]
+  lassign [sink_span $sinks] width height
+  set name [$net getName]
+  utl::info FLW 53 [format "Leaf %s: %d registers over %.1f by %.1f um, %.1f ps at SS, %d parts." \
+    $name [llength $sinks] $width $height $slew [llength $parts]]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set input [[$inst findITerm A] getNet]
+  lassign [centroid [lindex $parts 0]] x y
+  place_at $inst $x $y
+  foreach part [lrange $parts 1 end] {
+    set part_net [odb::dbNet_create $block clk_leaf_split_${split_count}_net]
+    $part_net setSigType CLOCK
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    lassign [centroid $part] x y
+    new_buffer $master clk_leaf_split_$split_count $input $part_net $x $y
+    incr split_count
+  }
+}
+estimate_parasitics -placement
+set worst_leaf 0.0
+foreach leaf [leaf_nets] {
+  set worst_leaf [expr {max($worst_leaf, [worst_sink_slew [lindex $leaf 2]])}]
+}
+utl::info FLW 54 [format "%d leaf buffers added; worst register clock slew %.1f ps at SS on placement parasitics." \
+  $split_count $worst_leaf]
 
 # Group balance
 # The groups differ in depth and size, so each one that is early against the latest is
@@ -472,27 +612,16 @@ for {set round 0} {$round < 24} {incr round} {
 
 # Port groups
 # Each port group's chain grows until the middle of its early and late arrivals lies within
-# half a buffer of the middle of the port window. The buffers ahead of it then change flavour
-# to bring it within a few ps.
+# half a buffer of the middle of the port window. It is judged again on legal positions
+# below.
 dict for {name unused} $port_groups {
   set pins [lindex [dict get $groups $name] 1]
   for {set round 0} {$round < 24 && [port_window_error $pins] > $half_step} {incr round} {
     lengthen $name
     estimate_parasitics -placement
   }
-  set cells [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
-  lappend cells [[lindex [dict get $groups $name] 0] getInst]
-  lassign [trim_clock_group $cells [list port_window_error $pins]] error swaps
-  lassign [arrival_window $pins] early late
-  utl::info FLW 52 [format "Port group %s: %.1f to %.1f ps at SS, %.1f ps off the window's middle,\
-    %d delay buffers, %d flavour changes." $name $early $late [expr {-$error}] [llength $cells] $swaps]
 }
 
-set means [group_means]
-dict for {name mean} $means {
-  utl::info FLW 43 [format "Group %s: mean register arrival %.1f ps, %d delay buffers." $name $mean \
-    [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]]
-}
 
 # Scheduled groups
 # Each macro column of clk_core hangs on a strong buffer on the trunk above it, which drives
@@ -611,6 +740,63 @@ for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
 }
 
+foreach entry $macro_pins {
+  set iterm [lindex $entry 0]
+  if {[$iterm getNet] eq "NULL"} {
+    utl::error FLW 49 "Macro clock pin [$iterm getName] was left unconnected."
+  }
+}
+
+# Legal positions for the new buffers
+# Each chain's buffers stand on one spot while it grows, where their wires are short.
+# Legalized, they spread out, and in a trial of this stage the port groups then came out up
+# to 27 ps later than they had read while their chains grew. So the groups are judged again
+# on legal positions: a port group more than half a buffer late loses the last buffer of its
+# chain, and then each port group and each macro column changes the flavour of its buffers
+# until it lies within a few ps of its target. Removing a buffer and changing a flavour keep
+# every cell where it is.
+detailed_placement
+estimate_parasitics -placement
+
+proc shorten {name} {
+  global groups chain_count chains block
+  set count [dict get $chain_count $name]
+  set last [lindex [dict get $chains $name] end]
+  set start [lindex [dict get $groups $name] 0]
+  set output [$start getNet]
+  set input [[$last findITerm A] getNet]
+  $start disconnect
+  $start connect $input
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+  dict set chains $name [lrange [dict get $chains $name] 0 end-1]
+  dict set chain_count $name [incr count -1]
+}
+
+dict for {name unused} $port_groups {
+  set pins [lindex [dict get $groups $name] 1]
+  set removed 0
+  while {[dict exists $chain_count $name] && [dict get $chain_count $name] > 0
+      && [port_window_error $pins] < -$half_step} {
+    shorten $name
+    estimate_parasitics -placement
+    incr removed
+  }
+  set cells [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+  lappend cells [[lindex [dict get $groups $name] 0] getInst]
+  lassign [trim_clock_group $cells [list port_window_error $pins]] error swaps
+  lassign [arrival_window $pins] early late
+  utl::info FLW 52 [format "Port group %s: %.1f to %.1f ps at SS, %.1f ps off the window's middle,\
+    %d delay buffers (%d removed on legal positions), %d flavour changes." $name $early $late [expr {-$error}] \
+    [expr {[llength $cells] - 1}] $removed $swaps]
+}
+
+set means [group_means]
+dict for {name mean} $means {
+  utl::info FLW 43 [format "Group %s: mean register arrival %.1f ps, %d delay buffers." $name $mean \
+    [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]]
+}
+
 # Column trim
 # The chain's buffers and the column's two buffers then change flavour until the column
 # lies within a few ps of its target. The register means stay as they are meanwhile.
@@ -631,15 +817,6 @@ dict for {key column} $columns {
     $key [expr {-$error}] [dict get $column length] $swaps]
 }
 
-foreach entry $macro_pins {
-  set iterm [lindex $entry 0]
-  if {[$iterm getNet] eq "NULL"} {
-    utl::error FLW 49 "Macro clock pin [$iterm getName] was left unconnected."
-  }
-}
-
-# Legal positions for the new buffers
-detailed_placement
 check_placement -verbose
 write_db $pnr_dir/6_cts.odb
 
