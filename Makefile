@@ -89,7 +89,7 @@ $(PNR)/%.odb:
 $(STAMPS)/6_cts: $(PNR)/5_place.odb FORCE
 	$(call stamp,flow/common.tcl flow/6_cts.tcl $(PNR)/5_place.odb $(SDC),$(NUM_CORES) $(SCHEDULE))
 $(STAMPS)/7_repair: $(PNR)/6_cts.odb FORCE
-	$(call stamp,flow/common.tcl flow/7_repair.tcl $(PNR)/6_cts.odb $(SDC),$(NUM_CORES))
+	$(call stamp,flow/common.tcl flow/clock_steps.tcl flow/7_repair.tcl $(PNR)/6_cts.odb $(SDC),$(NUM_CORES))
 $(STAMPS)/8_grt: $(PNR)/7_repair.odb FORCE
 	$(call stamp,flow/common.tcl flow/8_grt.tcl $(PNR)/7_repair.odb $(SDC),$(NUM_CORES))
 $(STAMPS)/9_route: $(PNR)/8_grt.odb FORCE

@@ -409,53 +409,67 @@ dict for {branch sinks} $branch_sinks {
 # tree of its own, and each part is balanced to the window on its own. The registers that
 # only a scan port reaches fall into parts of their own in this way, since they lie away
 # from their units' other port registers.
+#
+# Each part has its own tap on the trunk straight above it. With one tap a unit, the wire
+# from the tap to a part's buffer ran up to 160 um along the edge, with 198 ps of slew at
+# its far end, and the estimate of its delay swung by 50 to 100 ps from one session of the
+# tree stage to the next, so no balance held; parts near their tap read the same in every
+# session.
 set port_span 40.0
 set port_groups {}
-dict for {branch starts} $port_starts {
-  set sinks {}
-  foreach {kind item} $starts {
-    if {$kind eq "free"} {
-      lappend sinks $item
-    } else {
-      lappend sinks {*}[lmap iterm [[[$item findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-      }]
-    }
-  }
-  lassign [centroid $sinks] x y
+proc port_tap {label x} {
+  global block tap_master trunk_y core_x0 core_x1
   set x [expr {min(max($x, $core_x0 + 2), $core_x1 - 4)}]
-  set port_net [odb::dbNet_create $block clk_core_ports_$branch]
-  $port_net setSigType CLOCK
-  new_buffer $tap_master clk_core_tap_ports_$branch [trunk_at $x] $port_net $x $trunk_y
-
+  set net [odb::dbNet_create $block clk_core_ports_$label]
+  $net setSigType CLOCK
+  new_buffer $tap_master clk_core_tap_ports_$label [trunk_at $x] $net $x $trunk_y
+  return $net
+}
+dict for {branch starts} $port_starts {
+  set gates {}
   set free {}
   foreach {kind item} $starts {
     if {$kind eq "free"} {
       lappend free $item
-      continue
+    } else {
+      lappend gates $item
     }
-    [$item findITerm CLK] connect $port_net
-    set gated_net [[$item findITerm GCLK] getNet]
-    dict set groups [$item getName] [list [$item findITerm CLK] [sta_pins [register_clock_pins $gated_net]]]
-    dict set port_groups [$item getName] 1
+  }
+  if {[llength $gates] > 0} {
+    set sinks {}
+    foreach gate $gates {
+      lappend sinks {*}[lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+    }
+    set port_net [port_tap $branch [lindex [centroid $sinks] 0]]
+    foreach gate $gates {
+      [$gate findITerm CLK] connect $port_net
+      set gated_net [[$gate findITerm GCLK] getNet]
+      dict set groups [$gate getName] [list [$gate findITerm CLK] [sta_pins [register_clock_pins $gated_net]]]
+      dict set port_groups [$gate getName] 1
+    }
+    utl::info FLW 51 [format "Port tap %s: %d gated port registers." $branch [llength $sinks]]
   }
   set part_count 0
   foreach part [expr {[llength $free] > 0 ? [bisect_sinks $free $port_span] : {}}] {
     set label ${branch}_$part_count
+    lassign [centroid $part] free_x free_y
+    set port_net [port_tap $label $free_x]
     set free_net [odb::dbNet_create $block clk_core_ports_${label}_free]
     $free_net setSigType CLOCK
     foreach iterm $part {
       $iterm connect $free_net
     }
-    lassign [centroid $part] free_x free_y
     set buffer [new_buffer $tap_master clk_core_free_ports_$label $port_net $free_net $free_x $free_y]
     dict set groups clk_core_free_ports_$label [list [$buffer findITerm A] [sta_pins [register_clock_pins $free_net]]]
     dict set port_groups clk_core_free_ports_$label 1
     lappend tree_nets [$free_net getName]
+    utl::info FLW 51 [format "Port tap %s at (%.1f, %.1f): %d free-running port registers over %.1f by %.1f um." \
+      $label $free_x $trunk_y [llength $part] {*}[sink_span $part]]
     incr part_count
   }
-  utl::info FLW 51 [format "Port tap %s at (%.1f, %.1f), %d port registers." $branch $x $trunk_y [llength $sinks]]
 }
 
 set dec_registers [sta_pins [register_clock_pins [net_of_port clk_dec]]]
@@ -612,16 +626,27 @@ for {set round 0} {$round < 24} {incr round} {
 
 # Port groups
 # Each port group's chain grows until the middle of its early and late arrivals lies within
-# half a buffer of the middle of the port window. It is judged again on legal positions
-# below.
-dict for {name unused} $port_groups {
-  set pins [lindex [dict get $groups $name] 1]
-  for {set round 0} {$round < 24 && [port_window_error $pins] > $half_step} {incr round} {
-    lengthen $name
-    estimate_parasitics -placement
+# half a buffer of the middle of the port window. The repair stage judges the groups again
+# in a session of its own, where they read later than here, and moves them by whole
+# buffers and by flavour.
+for {set round 0} {$round < 24} {incr round} {
+  set short 0
+  dict for {name unused} $port_groups {
+    if {[port_window_error [lindex [dict get $groups $name] 1]] > $half_step} {
+      lengthen $name
+      incr short
+    }
   }
+  if {$short == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
-
+dict for {name unused} $port_groups {
+  lassign [arrival_window [lindex [dict get $groups $name] 1]] early late
+  utl::info FLW 52 [format "Port group %s: %.1f to %.1f ps at SS in this session, %d delay buffers." $name \
+    $early $late [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]]
+}
 
 # Scheduled groups
 # Each macro column of clk_core hangs on a strong buffer on the trunk above it, which drives
@@ -709,7 +734,7 @@ dict for {key column} $columns {
 }
 estimate_parasitics -placement
 
-proc column_error {column} {
+proc column_gap {column} {
   global core_registers dec_registers
   set registers [expr {[dict get $column clock] eq "clk_dec" ? $dec_registers : $core_registers}]
   set target [expr {[mean_arrival $registers] + [dict get $column offset]}]
@@ -719,7 +744,7 @@ proc column_error {column} {
 for {set round 0} {$round < 24} {incr round} {
   set short 0
   dict for {key column} $columns {
-    if {[column_error $column] <= $half_step} {
+    if {[column_gap $column] <= $half_step} {
       continue
     }
     set driver [$block findInst clk_macro_$key]
@@ -747,76 +772,14 @@ foreach entry $macro_pins {
   }
 }
 
-# Legal positions for the new buffers
-# Each chain's buffers stand on one spot while it grows, where their wires are short.
-# Legalized, they spread out, and in a trial of this stage the port groups then came out up
-# to 27 ps later than they had read while their chains grew. So the groups are judged again
-# on legal positions: a port group more than half a buffer late loses the last buffer of its
-# chain, and then each port group and each macro column changes the flavour of its buffers
-# until it lies within a few ps of its target. Removing a buffer and changing a flavour keep
-# every cell where it is.
-detailed_placement
-estimate_parasitics -placement
-
-proc shorten {name} {
-  global groups chain_count chains block
-  set count [dict get $chain_count $name]
-  set last [lindex [dict get $chains $name] end]
-  set start [lindex [dict get $groups $name] 0]
-  set output [$start getNet]
-  set input [[$last findITerm A] getNet]
-  $start disconnect
-  $start connect $input
-  odb::dbInst_destroy $last
-  odb::dbNet_destroy $output
-  dict set chains $name [lrange [dict get $chains $name] 0 end-1]
-  dict set chain_count $name [incr count -1]
-}
-
-dict for {name unused} $port_groups {
-  set pins [lindex [dict get $groups $name] 1]
-  set removed 0
-  while {[dict exists $chain_count $name] && [dict get $chain_count $name] > 0
-      && [port_window_error $pins] < -$half_step} {
-    shorten $name
-    estimate_parasitics -placement
-    incr removed
-  }
-  set cells [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
-  lappend cells [[lindex [dict get $groups $name] 0] getInst]
-  lassign [trim_clock_group $cells [list port_window_error $pins]] error swaps
-  lassign [arrival_window $pins] early late
-  utl::info FLW 52 [format "Port group %s: %.1f to %.1f ps at SS, %.1f ps off the window's middle,\
-    %d delay buffers (%d removed on legal positions), %d flavour changes." $name $early $late [expr {-$error}] \
-    [expr {[llength $cells] - 1}] $removed $swaps]
-}
-
 set means [group_means]
 dict for {name mean} $means {
   utl::info FLW 43 [format "Group %s: mean register arrival %.1f ps, %d delay buffers." $name $mean \
     [expr {[dict exists $chain_count $name] ? [dict get $chain_count $name] : 0}]]
 }
 
-# Column trim
-# The chain's buffers and the column's two buffers then change flavour until the column
-# lies within a few ps of its target. The register means stay as they are meanwhile.
-set register_mean [dict create clk_core [mean_arrival $core_registers] clk_dec [mean_arrival $dec_registers]]
-proc column_offset_error {key} {
-  global columns register_mean
-  set column [dict get $columns $key]
-  set target [expr {[dict get $register_mean [dict get $column clock]] + [dict get $column offset]}]
-  expr {$target - [mean_arrival [dict get $column sta_pins]]}
-}
-dict for {key column} $columns {
-  set cells [list [$block findInst clk_macro_$key] [$block findInst clk_macro_${key}_leaf]]
-  for {set index 0} {$index < [dict get $column length]} {incr index} {
-    lappend cells [$block findInst clk_macro_delay_${key}_$index]
-  }
-  lassign [trim_clock_group $cells [list column_offset_error $key]] error swaps
-  utl::info FLW 45 [format "Macro column %s: %.1f ps from its target, %d delay buffers, %d flavour changes." \
-    $key [expr {-$error}] [dict get $column length] $swaps]
-}
-
+# Legal positions for the new buffers
+detailed_placement
 check_placement -verbose
 write_db $pnr_dir/6_cts.odb
 

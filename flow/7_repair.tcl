@@ -1,13 +1,27 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# Clock groups
+# The tree stage balances the port groups and the macro columns in the session that built
+# the tree, where their arrivals read 10 to 100 ps earlier than the same database read in a
+# new session: in a trial, one port group of u_phase read 239 to 278 ps there and 337 to
+# 387 ps in a new session, and the groups of run A read 12 to 32 ps early. So each group is
+# read again in a session of its own and moved by whole delay buffers (flow/clock_steps.tcl),
+# and this session reads the result and trims the groups by flavour, before repair sees
+# the tree.
+exec openroad -exit -no_init -threads [ord::thread_count] [file join $root flow clock_steps.tcl] \
+  > $pnr_dir/7_repair_steps.log 2>@1
 read_views 0 {ss ff}
-read_db $pnr_dir/6_cts.odb
+read_db $pnr_dir/6_cts_steps.odb
 set ::clock_tree_built 1
 read_constraints 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+foreach line [correct_clock_groups 0] {
+  utl::info FLW 57 $line
+}
 
 # Repair
 # Setup is repaired at SS and hold at FF, in the same session, with scan_en free. The setup

@@ -502,3 +502,207 @@ proc trim_clock_group {cells error_script {tolerance 3.0}} {
   }
   list $error $swaps
 }
+
+# Clock group correction
+# The port groups and the scheduled macro columns are found by the names that the tree
+# stage gives them. A port group starts at a clk_core_free_ports_* buffer or at a
+# clk_core_port_gate_* clock gate, and a column at clk_macro_KEY, whose leaf buffer
+# clk_macro_KEY_leaf drives the macro pins. Ahead of each stands the chain of delay buffers
+# that the tree stage grew, clk_core_delay_LABEL_N or clk_macro_delay_KEY_N, numbered from
+# the source, so that the highest number drives the group.
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+proc mean_late {pins} {
+  mean [lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+# Register and macro clock pins below a clock net, through the tree's buffers and gates
+proc clock_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isBlock] || [$master isSequential]} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[clock_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc load_pins {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  clock_sinks [[$inst findITerm $output] getNet]
+}
+proc chain_of {prefix} {
+  set block [ord::get_db_block]
+  set cells {}
+  for {set index 0} {[set inst [$block findInst ${prefix}_$index]] ne "NULL"} {incr index} {
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc read_schedule {} {
+  global root
+  set schedule {}
+  set table [open $root/constraints/skew_schedule.csv]
+  foreach line [split [read $table] "\n"] {
+    if {[string match #* $line] || [string match group,* $line] || $line eq ""} {
+      continue
+    }
+    lassign [split $line ,] group sinks intended
+    dict set schedule $group $intended
+  }
+  close $table
+  return $schedule
+}
+
+proc column_error {pins offset} {
+  expr {$::register_mean + $offset - [mean_late $pins]}
+}
+
+# A group moves by whole buffers: the last buffers of its chain come out, or new ones go in
+# next to the group's start. Each BUFx2 LVT of a chain moves the middle of a group's early and
+# late arrivals by 16.8 ps at SS on placement parasitics (three added moved a group by 47 and
+# 53 ps). The count is found from one reading, since in a session that has removed cells and
+# legalized, later readings of the same group came out 50 to 100 ps early.
+set clock_step 16.8
+set clock_delay_master BUFx2_ASAP7_75t_L
+proc step_chain {prefix start steps} {
+  set block [ord::get_db_block]
+  for {set step 0} {$step > $steps} {incr step -1} {
+    set chain [chain_of $prefix]
+    if {[llength $chain] == 0} {
+      return $step
+    }
+    set last [lindex $chain end]
+    set output [$start getNet]
+    set input [[$last findITerm A] getNet]
+    $start disconnect
+    $start connect $input
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+  }
+  for {set step 0} {$step < $steps} {incr step} {
+    set count [llength [chain_of $prefix]]
+    set input [$start getNet]
+    set net [odb::dbNet_create $block ${prefix}_${count}_net]
+    $net setSigType CLOCK
+    $start disconnect
+    $start connect $net
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_master] ${prefix}_$count]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    lassign [[$start getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $steps
+}
+proc steps_for {error} {
+  expr {int(round($error / $::clock_step))}
+}
+
+# Every port group is brought to the middle of the port window, and every scheduled column
+# to its offset from the mean register arrival of clk_core. With change_chains, whole buffers
+# come out of or go into the chains, and new buffers are legalized; the caller then writes
+# the database and reads it in a new session. Without it, only flavours change, so that
+# every cell and every wire stays, as on a routed layout. Returns one report line a group.
+proc correct_clock_groups {change_chains} {
+  set block [ord::get_db_block]
+  set report {}
+  set ports {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clk_core_port_gate_* $name]} {
+      set start [$inst findITerm CLK]
+    } elseif {[string match clk_core_free_ports_* $name]} {
+      set start [$inst findITerm A]
+    } else {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]+} $name _ label
+    lappend ports [list $inst $start clk_core_delay_$label [load_pins $inst]]
+  }
+  set schedule [read_schedule]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clk_macro_(.+)_leaf$} [$inst getName] -> key]} {
+      continue
+    }
+    set offset ""
+    dict for {group intended} $schedule {
+      if {[string match ${group}_* $key]} {
+        set offset $intended
+      }
+    }
+    if {$offset ne ""} {
+      lappend columns [list $key $offset $inst [load_pins $inst]]
+    }
+  }
+  set registers [lmap pin [all_registers -clock clk_core -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set pin
+  }]
+
+  if {$change_chains} {
+    set groups {}
+    foreach group $ports {
+      lassign $group inst start prefix pins
+      set error [port_window_error $pins]
+      lappend groups [list [$inst getName] $prefix $start [steps_for $error] \
+        [format "Port group %s: %.1f ps off the window's middle" [$inst getName] [expr {-$error}]]]
+    }
+    set ::register_mean [mean_late $registers]
+    foreach column $columns {
+      lassign $column key offset leaf pins
+      set error [column_error $pins $offset]
+      lappend groups [list $key clk_macro_delay_$key [[$block findInst clk_macro_$key] findITerm A] \
+        [steps_for $error] [format "Macro column %s: %.1f ps off its offset of %s ps" $key [expr {-$error}] $offset]]
+    }
+    set added 0
+    foreach group $groups {
+      lassign $group name prefix start steps text
+      set done [step_chain $prefix $start $steps]
+      if {$done > 0} {
+        incr added $done
+      }
+      lappend report [format "%s, %+d delay buffers" $text $done]
+    }
+    if {$added > 0} {
+      detailed_placement
+    }
+    return $report
+  }
+
+  foreach group $ports {
+    lassign $group inst start prefix pins
+    set before [port_window_error $pins]
+    lassign [trim_clock_group [concat [chain_of $prefix] [list $inst]] [list port_window_error $pins]] \
+      error swaps
+    lassign [arrival_window $pins] early late
+    lappend report [format "Port group %s: %.1f ps off the window's middle, then %.1f (%.1f to %.1f ps),\
+      %d flavour changes" [$inst getName] [expr {-$before}] [expr {-$error}] $early $late $swaps]
+  }
+  set ::register_mean [mean_late $registers]
+  foreach column $columns {
+    lassign $column key offset leaf pins
+    set before [column_error $pins $offset]
+    set cells [concat [list [$block findInst clk_macro_$key] $leaf] [chain_of clk_macro_delay_$key]]
+    lassign [trim_clock_group $cells [list column_error $pins $offset]] error swaps
+    lappend report [format "Macro column %s: %.1f ps off its offset of %s ps, then %.1f, %d flavour changes" \
+      $key [expr {-$before}] $offset [expr {-$error}] $swaps]
+  }
+  return $report
+}
