@@ -1,13 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Clock groups
-# The tree stage balances the port groups and the macro columns in the session that built
-# the tree, where their arrivals read 10 to 100 ps earlier than the same database read in a
-# new session: in a trial, one port group of u_phase read 239 to 278 ps there and 337 to
-# 387 ps in a new session, and the groups of run A read 12 to 32 ps early. So each group is
-# read again in a session of its own and moved by whole delay buffers (flow/clock_steps.tcl),
-# and this session reads the result and trims the groups by flavour, before repair sees
-# the tree.
+# The tree stage grows each port group's and each macro column's chain of delay buffers on
+# estimates that are taken while the tree is being built. On placement parasitics a flavour
+# change drops the estimate of the cell's nets until the next estimate, so the tree stage no
+# longer trims by flavour: in a trial, a trim on one port part took the shared tap's wire
+# out of the estimate, and the other parts of the unit read up to 100 ps early. Each group
+# is read here once more, in a session of its own (flow/clock_steps.tcl), and moved by whole
+# delay buffers to within half a buffer of its target; the ECO stage trims by flavour on
+# the extracted layout.
 exec openroad -exit -no_init -threads [ord::thread_count] [file join $root flow clock_steps.tcl] \
   > $pnr_dir/7_repair_steps.log 2>@1
 read_views 0 {ss ff}
@@ -19,9 +20,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-foreach line [correct_clock_groups 0] {
-  utl::info FLW 57 $line
-}
 
 # Repair
 # Setup is repaired at SS and hold at FF, in the same session, with scan_en free. The setup

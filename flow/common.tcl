@@ -617,8 +617,9 @@ proc steps_for {error} {
 # Every port group is brought to the middle of the port window, and every scheduled column
 # to its offset from the mean register arrival of clk_core. With change_chains, whole buffers
 # come out of or go into the chains, and new buffers are legalized; the caller then writes
-# the database and reads it in a new session. Without it, only flavours change, so that
-# every cell and every wire stays, as on a routed layout. Returns one report line a group.
+# the database. Without it, only flavours change, so that every cell and every wire stays,
+# which needs extracted parasitics: a flavour change drops the placement estimate of the
+# cell's nets. Returns one report line a group.
 proc correct_clock_groups {change_chains} {
   set block [ord::get_db_block]
   set report {}
