@@ -170,11 +170,17 @@ trunk has a tap for each lane strip and each shared unit. A tap drives its
 unit's clock gates and one buffer for the unit's free-running registers, and a
 short chain of LVT buffers brings each group's mean arrival to within about
 12 ps of the latest group. The port registers (the registers that take data
-from a port or drive one with no register between) hang on taps of their own,
-one for each unit that holds them, and their chains set the middle of their
-early and late arrivals at SS to 315 ps, the middle of the window. On the
-routed layout the ECO stage moves each port group and each macro column back
-to its target by changing the threshold flavour of the buffers ahead of it. Each macro column hangs on a buffer of its own on
+from a port or drive one with no register between, the scan chains' first
+and last flops among them) hang on taps of their own: a unit's free port
+registers are cut into parts of at most 40 µm, each with a tap on the trunk
+straight above it, a buffer and a tree, and the port registers behind a clock
+gate hang on a copy of that gate. Each part's chain sets the middle of its
+early and late arrivals at SS to 315 ps, the middle of the window; the repair
+stage reads every part again and moves it by whole buffers, and on the routed
+layout the ECO stage moves each port part and each macro column back to its
+target by changing the threshold flavour of the buffers ahead of it. A leaf
+net that drives registers over a wide area is split after the tree is built,
+each part on a copy of its buffer. Each macro column hangs on a buffer of its own on
 the trunk, behind a chain that sets its scheduled offset (see `Skew
 schedule`_).
 ``clk_dec`` and ``pclk`` have small trees of their own from their pins, with

@@ -119,7 +119,40 @@ if {$setup_eco || $hold_eco || $slew_eco} {
   }
   utl::info FLW 91 "[llength $changed] cells new or resized, [dict size $touched] nets routed again."
   global_route -end_incremental
-  detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Pins without access
+  # The detailed router can stop with DRT-1231, a pin without an access point, on a net
+  # that the ECO did not touch: in run E, 96 hold buffers stopped it 15 minutes in on the
+  # scan input of a flop of lane 1. The wires of every net on that pin's cell are then
+  # destroyed too, and the nets are routed again from new guides, at most four times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      utl::error FLW 60 "Detailed routing of the ECO failed: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 61 "DRT-1231 names $pin_name, whose cell is not in the design."
+    }
+    global_route -start_incremental
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+    global_route -end_incremental
+    utl::warn FLW 62 "Attempt $attempt: $pin_name had no access point; the wires of [join $cleared {, }] are\
+      routed again."
+  }
 } else {
   utl::info FLW 92 "No setup, hold or design rule miss on the routed layout, so the ECO changes no cell."
 }
