@@ -26,6 +26,18 @@ utl::info FLW 90 [format "Routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at F
   $setup_before $hold_before $slew_before]
 set block [ord::get_db_block]
 
+# Run count and the cells whose wires go too (see Pins without access)
+set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set clear_file $pnr_dir/10_eco_clear.txt
+if {$eco_attempt == 1} {
+  file delete $clear_file
+}
+set cleared_cells {}
+if {[file exists $clear_file]} {
+  set cleared_cells [split [string trim [read [set clear_list [open $clear_file]]]] "\n"]
+  close $clear_list
+}
+
 # Clock trim
 # The tree was balanced on placement parasitics. On the extracted layout each port group and
 # each scheduled macro column is brought back to its target by changing the flavour of the
@@ -112,6 +124,18 @@ if {$setup_eco || $hold_eco || $slew_eco} {
       }
     }
   }
+  foreach name $cleared_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 61 "$name, listed in $clear_file, is not in the design."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -123,35 +147,24 @@ if {$setup_eco || $hold_eco || $slew_eco} {
   # Pins without access
   # The detailed router can stop with DRT-1231, a pin without an access point, on a net
   # that the ECO did not touch: in run E, 96 hold buffers stopped it 15 minutes in on the
-  # scan input of a flop of lane 1. The wires of every net on that pin's cell are then
-  # destroyed too, and the nets are routed again from new guides, at most four times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  # scan input of a flop of lane 1. A second detailed routing in the same session started
+  # from the first one's half-done wires and ended with 122 shorts. So the pin's cell is
+  # written to a list, and the whole stage runs again in a new session, which also
+  # destroys the wires of every net on each listed cell; at most three runs.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    if {$eco_attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      utl::error FLW 60 "Detailed routing of the ECO failed in run $eco_attempt: $message"
     }
-    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      utl::error FLW 60 "Detailed routing of the ECO failed: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 61 "DRT-1231 names $pin_name, whose cell is not in the design."
-    }
-    global_route -start_incremental
-    set cleared {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend cleared [$net getName]
-      }
-    }
-    global_route -end_incremental
-    utl::warn FLW 62 "Attempt $attempt: $pin_name had no access point; the wires of [join $cleared {, }] are\
-      routed again."
+    set clear_list [open $clear_file a]
+    puts $clear_list [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    close $clear_list
+    utl::warn FLW 62 "Run $eco_attempt: $pin_name has no access point; the stage runs again."
+    exec env ECO_ATTEMPT=[expr {$eco_attempt + 1}] openroad -exit -no_init -threads [ord::thread_count] \
+      [info script] > $pnr_dir/10_eco_run[expr {$eco_attempt + 1}].log 2>@1
+    exit
   }
 } else {
   utl::info FLW 92 "No setup, hold or design rule miss on the routed layout, so the ECO changes no cell."
