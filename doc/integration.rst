@@ -597,12 +597,14 @@ early and late.
 Limits of the views and figures
 ===============================
 
-* The block is not signed off. Its whole sign-off run passes every check but
-  the clock pin slew at TT: 6 of 13,787 pins see 62.7 ps against 60, on one
-  leaf net of the output FIFO's write registers.
-* 15 of the 81 ``clk_core`` port registers, the scan chains' last flops that
-  drive ``scan_out``, arrive from 258.7 ps at SS, below the 280 ps floor of
-  their window. In the functional mode they drive no data port.
+* The block is not signed off. Release 1.0 (closure run A) passes every
+  sign-off check but the clock pin slew at TT (6 of 13,787 pins at 62.7 ps
+  against 60), and 15 of its 81 ``clk_core`` port registers, the scan
+  chains' first and last flops, arrive from 258.7 ps at SS, below the
+  280 ps floor. The flow at HEAD (closure run E) closes both (31.3 ps worst
+  clock pin slew at TT; port registers 288.4 to 341.2 ps), but its sign-off
+  run does not prove 12 registers of ``u_phase`` equal to the RTL, for a
+  cause not yet found; the views under ``views/`` are run E's.
 * The kit's SRAM macros have a typical-only view. Both SDCs derate the macro
   cells by 10% each way in place of slow and fast views, and every timing
   path, Liberty arc, power and IR figure that rests on them is an estimate.

@@ -20,10 +20,17 @@ commits, whose ECO stage also splits slow clock leaves. The stages up to
 detailed routing are run A's, unchanged by content, so make started at the
 ECO stage. None of them reached its sign-off run.
 
-The block is not signed off. Run A's layout is the best routed database of
-this pass and the one the release is cut from. Its sign-off leaves one check
-open, the clock pin slew at TT, and one of the project's figures missed, the
-port-register window of the 15 scan-chain ends.
+Run E is a ``make signoff`` from a clean clone of ``f89950a`` into an empty
+build folder, with a new tree stage and a second reading of the clock groups
+in the repair stage. Its ECO stage stopped on DRT-1231 and was changed, and
+make went on in the same folder; its sign-off run and the project's scripts
+then ran side by side on that build.
+
+The block is not signed off. Run A's layout is the one release 1.0 is cut
+from: its sign-off leaves the clock pin slew at TT open, and the 15
+scan-chain ends miss the port-register window. Run E closes both, and its
+sign-off run fails ``rtl`` alone: 12 registers of ``u_phase`` are not
+proved equal to the RTL, for a cause not yet found.
 
 Changes and their causes
 ========================
@@ -228,6 +235,179 @@ at TT (the tool's lines in ``closure/signoff_final.txt``)::
 
     OPEN  clocks       20 of 22 items passed, 1525 s
     SIGNOFF OPEN kittery_ce (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
+
+Run E
+=====
+
+Run E is one ``make signoff`` from a clean clone of ``f89950a`` into an
+empty build folder. Its RTL and its flow up to placement are run A's; the
+tree and repair stages changed as below, each for a miss of run A.
+
+* **Port search** (``flow/6_cts.tcl``): the tree stage's search for port
+  registers left out every port whose name starts with ``scan_``. In the
+  functional mode a chain's first flop still takes ``scan_in`` at its scan
+  input and its last flop drives ``scan_out``, so the clock script counts
+  both, and run A's 15 such flops on ``clk_core`` stayed in their units'
+  trees, from 258.7 ps. Only ``scan_en`` is left out now, since it is free
+  in the flow and reaches every scan flop. The search finds 81 port
+  registers on ``clk_core``, 19 of them (on all clocks) reached only from a
+  scan port.
+* **Port parts**: one tree over a unit's free port registers spread the 44
+  of ``u_input``, which lie along 127 µm of the edge, over 70 ps at SS
+  (a trial of the tree stage), as wide as the window. A unit's free port
+  registers are now cut in halves across their longer side until each part
+  spans at most 40 µm, and each part has its own buffer, tree and delay
+  chain: 21 parts and one copied clock gate. Each part also has its own
+  tap on the trunk straight above it. With one tap a unit, the wire from
+  the tap to a part's buffer ran up to 160 µm with 198 ps of slew at its
+  end, and its estimated delay swung by 50 to 100 ps from one session to
+  the next, so no balance held.
+* **Leaf split**: the tree builder's clusters bound only its lowest level,
+  and a net one level up that drives registers directly can spread far (the
+  output FIFO's leaf over 75 µm in run A, 62.7 ps at TT). After the tree is
+  built, a leaf whose slowest register sees more than 50 ps at SS on
+  placement parasitics is cut in halves until each part spans at most
+  40 µm, each part beyond the first on a copy of the leaf's buffer driven
+  from the same net. In run E that is the same FIFO leaf (73.0 ps, four
+  parts); the worst register clock slew then reads 39.2 ps at SS.
+* **Chains in rounds**: the port groups' delay chains grow in rounds with
+  one parasitics estimate a round, which took the tree stage from 38 to 9
+  minutes with 22 port groups.
+* **Clock groups read again** (``flow/clock_steps.tcl``, run by the repair
+  stage): on placement parasitics a flavour change drops the estimate of
+  the cell's nets until the next estimate. In a trial, the tree stage's
+  flavour trim of one port part took the shared tap's wire out of the
+  estimate, and the other parts of that unit read up to 100 ps early. The
+  tree stage no longer trims by flavour. The repair stage reads each port
+  group and each scheduled macro column once, in a session of its own,
+  moves it by whole BUFx2 of its chain (16.8 ps each at SS) to within half
+  a buffer of its target, and legalizes; the ECO stage trims by flavour on
+  the extracted layout, as in run A, with the same code, now in
+  ``flow/common.tcl``.
+
+Stage times (eight threads): synthesis 270 s, floorplan 25, macros 17, power
+grid 90, placement 568, tree 537, repair 393, global route 655, detailed
+route 1,359. The placement and the stages before it are the same as run A's
+by content. Global routing ended with no overflow (peak layer use 53.2% on
+M2) and setup at -2.4 ps on one endpoint; detailed routing with no
+violation after 2,324 in the first iteration.
+
+The repair stage's reading of the clock groups (``7_repair_steps.log``)::
+
+    Port group clk_core_free_ports_u_phase_6: 11.6 ps off the window's middle, -1 delay buffers
+    Port group clk_core_free_ports_u_input_8: 14.8 ps off the window's middle, -1 delay buffers
+    Port group clk_core_free_ports_u_rst_core_0: 20.7 ps off the window's middle, -1 delay buffers
+    Macro column weight_clk_lane1: 16.7 ps off its offset of -60 ps, +0 delay buffers
+
+Of the 22 port groups, 15 were within half a buffer (8.4 ps) and kept their
+chains; seven lost one buffer. The nine macro columns kept theirs.
+
+On the routed layout, before the ECO, the worst register clock pin slew at
+TT is 31.3 ps (``clknet_3_3__leaf_clk_core_u_sched_free``, read with
+OpenSTA at TT on the ECO stage's extraction of the routed database), against
+62.7 ps in run A. The ECO stage's trim on the extracted layout then brought
+every port group within 2.8 ps of the window's middle, the 81 port
+registers together within 288.6 to 341.4 ps at SS, and every macro column
+within 5.8 ps of its offset::
+
+    Routed: setup WNS 21.3 ps at SS, hold WNS -5.3 ps at FF, 50 slew misses.
+    Port group clk_core_free_ports_u_input_1: -22.3 ps off the window's middle, then -0.1 (290.0 to 339.7 ps), 4 flavour changes
+    Port group clk_core_free_ports_u_input_2: -21.0 ps off the window's middle, then 1.4 (291.3 to 341.4 ps), 4 flavour changes
+    Port group clk_core_free_ports_u_input_0: -7.6 ps off the window's middle, then -2.0 (288.6 to 337.4 ps), 1 flavour changes
+    Macro column spectrum_clk_lane3: -22.7 ps off its offset of -60 ps, then -4.1, 3 flavour changes
+    Macro column weight_clk_lane1: -16.8 ps off its offset of -60 ps, then 5.8, 2 flavour changes
+    Trimmed clocks: setup WNS 24.6 ps at SS, hold WNS -5.4 ps at FF.
+    [INFO RSZ-0032] Inserted 96 hold buffers.
+    [INFO FLW-0091] 104 cells new or resized, 208 nets routed again.
+
+The ECO's detailed routing then stopped in its second iteration::
+
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane/step_im\[2\]$_DFF_P_/SI does not have access point
+
+the scan input of a lane 1 flop, whose net the ECO had not touched. A retry
+in the same session (``d15919c``), which destroyed the wires of that cell's
+nets and routed again, started from the first routing's half-done wires and
+ended with 122 shorts after 64 iterations; that layout was not judged. The
+stage now writes the cell to a list and runs again in a new session that
+also clears every listed cell's nets (``f08d86d``).
+
+In a new session the stage then cleared the nets of that cell with the 208
+touched ones (212 in all), and its detailed routing ended clean after six
+iterations (154, 6, 4, 1, 1, 0 violations). The final stage read setup
++24.6 ps at SS and hold +5.0 ps at FF on the extracted layout, with no slew
+or capacitance miss; 134,850 cells, 57.86% utilization.
+
+The commit ``7242ba5`` adds the views built from this layout and empties
+the pending list. The whole sign-off run at ``7242ba5`` on this build, with
+``--record`` (the tool's lines in ``closure_e/signoff_run_e.txt``), ended::
+
+    PASS  clocks       22 of 22 items passed, 1351 s
+    FAIL  rtl          5 of 6 items passed, 1126 s
+            fail registers: 12 of 14512 registers' next states differ from the RTL: u_phase.acc_re[21], u_phase.acc_re[22], u_phase.acc_re[23], u_phase.acc_re[24], u_phase.acc_re[25] and 7 more
+            note: 2 registers of the RTL have no partner: u_phase.total_re[21], u_phase.pair_re[1][18]
+    SIGNOFF FAIL kittery_ce (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed: setup +24.6 ps at SS and hold +5.0 ps at FF (the
+worst of both modes and every corner), the worst register clock pin slew at
+TT 31.3 ps, skew at the port registers 17.0 ps, no pin over the slew or
+capacitance limit, IR 2.05%, power 187.3 mW, DRC and LVS clean, and the
+committed LEF and Liberty models equal to the ones built (``rebuilt``).
+The ``rtl`` miss is new: the synthesized netlist is the same as run A's,
+where this check proved every register (14,497 by proof and 17 by 20,000
+random cycles), and the bench on run E's final netlist passes (``gatesim``,
+24 of 24). The two RTL registers lie where synthesis merged equal
+registers, and the check pairs them no longer; the 12 registers behind
+them are those it cannot prove. What in run E's tree, repair or ECO stage
+changed that is not found. ``signoff/pending`` now lists ``rtl`` with this
+reason; the run with that row was not repeated.
+
+``signoff run --release`` was started beside it with its own output
+folder. The machine's memory limit killed the first attempt, and the second
+was stopped by hand once ``rtl`` had failed, since the release bars cannot
+pass with an open item.
+
+The project's scripts, run side by side on the same build (``make -k`` of
+the floorplan, clock and cell checks with their bad cases, and of the scan
+shift simulation with its bad case), all passed, and every bad case failed
+as it must (``closure_e/check_clocks_e.txt``, ``closure_e/check_cells_e.txt``,
+``closure_e/scan_shift_e.txt``)::
+
+    PASS  clk_core latest sink arrival 344.7 ps at SS (u_phase/pilot_word[1733]$_DFF_P_/CLK), at most 350
+    PASS  clk_core port registers (81) arrive from 288.4 ps (early) to 341.2 ps (late) at SS, within 280 to 350
+    PASS  clk_core skew outside the schedule 36.9 ps at SS over 13376 registers (41.8 at FF), at most 80
+    PASS  skew group spectrum_clk offset -62.2 ps at SS against -60.0 intended (within 20), -34.1 at FF, both within 120
+    PASS  skew group weight_clk offset -54.7 ps at SS against -60.0 intended (within 20), -27.2 at FF, both within 120
+    PASS  skew group fifo_wclk offset -37.5 ps at SS against -40.0 intended (within 20), -26.9 at FF, both within 120
+    PASS  hold buffers 1.61% of standard-cell area (4186 cells, 305.2 of 18952.3 um2), under 10%
+    PASS  SLVT 2.46% of standard cells (3320 of 134850), 2.70% of their area, at most 28% of cells
+    SCAN SHIFT PASS
+
+How run E was run, plainly: ``make signoff`` from a clean clone of
+``f89950a`` into an empty build folder stopped in the ECO stage; after the
+ECO changes (``d15919c``, whose in-session retry left 122 shorts and was
+not judged, then ``f08d86d``), ``make views picture congestion`` went on in
+the same build folder, redoing the ECO stage and what follows it. The
+stages before the ECO read the same files by content, so their databases
+are those a clean run at ``f08d86d`` builds. The sign-off run and the
+project's scripts then ran as separate commands, side by side, rather than
+through ``make signoff``, to fit the session.
+
+================================ ================================ ================================
+Figure                           Closure run A                    Closure run E
+================================ ================================ ================================
+Sign-off checks failing          clocks (slew at TT)              rtl (12 registers not proved)
+Cells in the final layout        134,447                          134,850
+Setup, worst                     +25.3 ps (SS)                    +24.6 ps (SS)
+Hold, worst                      +3.2 ps (FF)                     +5.0 ps (FF)
+Clock pin slew at TT             62.7 ps on 6 pins                31.3 ps worst, none over
+Latest clk_core sink             345.3 ps                         344.7 ps
+Port registers at SS             258.7 to 345.3 ps (81)           288.4 to 341.2 ps (81)
+Skew outside the schedule        58.1 ps                          36.9 ps
+Spectrum, weight, FIFO offsets   -59.7, -58.3, -38.8 ps           -62.2, -54.7, -37.5 ps
+Hold buffers, SLVT               1.55%, 2.58%                     1.61%, 2.46%
+Power                            186.3 mW                         187.3 mW
+IR drop                          2.03%                            2.05%
+================================ ================================ ================================
 
 Checked and not checked
 =======================

@@ -79,5 +79,17 @@ figures on the extracted layout.
      - 0
      - 0 router markers; deck clean on its sampled windows
 
+   * - :doc:`closure` (run E)
+     - ``28d96f1``
+     - GDS and views from one ``make`` from a clean clone, resumed after an ECO change; sign-off run and own scripts side by side
+     - 131,103
+     - 18,952 (final, no fill)
+     - 57.9% (final)
+     - +24.6 (sign-off, every mode and corner)
+     - 0.0
+     - +5.0 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
+
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

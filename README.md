@@ -9,58 +9,59 @@ through a credit port. It is one flat ASAP7 block with four equalizer lanes
 and 18 SRAM macros, built for 1.125 GHz at SS (0.63 V, 100 C) with a scheduled
 clock skew on the macro clock pins.
 
-![Routing layers of the final GDS](runs/closure/final_gds_small.png)
+![Routing layers of the final GDS](runs/closure_e/final_gds_small.png)
 
-**Status: not signed off.** One `make signoff` from a clean clone of
-`27fa11f` into an empty build folder (closure run A, `runs/closure.rst`)
-built the block from synthesis to GDS and the hand-off views. Its whole
-sign-off run passed 24 checks, among them crossings, `rtl` and electrical,
-which the routed pass left open, and setup and hold in both modes at SS, TT
-and FF. One check stays open: 6 of 13,787 clock pins see 62.7 ps of slew at
-TT against 60. One of the project's own figures is missed: 15 of the 81 port
-registers (the scan chains' last flops) arrive from 258.7 ps against the
-280 ps floor. Both are listed in `signoff/pending` with their causes. A whole sign-off
-run of that build at `77374b9`, with only these items pending, ends
-`SIGNOFF OPEN`: 29 passed, open: clocks. `signoff run --release` cannot pass
-while they are open. The RTL of these
-figures is `28d96f1` and the flow `27fa11f`, which is also the flow of every
-later commit.
+**Status: not signed off.** Closure run E (`runs/closure.rst`) built the
+block from a clean clone of `f89950a` into an empty build folder. Its make
+stopped in the ECO stage, where detailed routing hit DRT-1231 (a pin
+without an access point); the ECO stage was changed (`f08d86d`) and make
+went on in the same build folder, where every stage before the ECO was
+unchanged by content. The whole sign-off run of that build at `7242ba5`,
+which commits its views, ended `SIGNOFF OPEN`: every check passed but
+`rtl`, which does not prove 12 registers of `u_phase` equal to the RTL
+(listed in `signoff/pending` with what is known; cause not found). The clock
+pin slew at TT and the port-register window, open after run A, now pass.
+The sign-off run and the project's own checks ran side by side as separate
+commands rather than through `make signoff`, to fit the session, and
+`signoff run --release` was not completed. Release 1.0 stays at `77374b9`,
+cut from closure run A's layout, whose `rtl` check passed and whose open
+item was the clock slew at TT.
 
 ## Targets and results
 
-Figures from the closure run (`runs/closure.rst`): one `make signoff` from a
-clean clone of `27fa11f` into an empty build folder, with the sign-off
-figures recorded in `runs/signoff.csv`.
+Figures from closure run E (`runs/closure.rst`), from the sign-off run at
+`7242ba5` on its build, recorded in `runs/signoff.csv`, and from the
+project's own scripts on the same build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | at most 500 core cycles a block | 499.5 | bench `workload`, seed 1 |
 | Pilot to R1 in every lane | at most 16 cycles | 16 (asserted in every run) | bench, all runs |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | closure A, sign-off run |
-| Mutants | both bars | 30 of 30, control draw 17 of 20 | closure A, sign-off run |
-| Macros placed | 18, 5,617.9 µm² | 18, 5,617.9 µm² | closure A, sign-off run |
-| Cells at synthesis | about 50,000 (estimate), sign-off ceiling 150,000 | 131,103 (13,787 flops) | closure A |
-| Cells in the final layout | | 134,447 (18,908.0 µm², no fill) | closure A, sign-off run |
-| Die area | 44,560 to 44,600 µm² (outline frozen) | 44,582.1 µm² (core 244.728 × 174.690 µm) | closure A, sign-off run |
-| Starting utilization | 53% | 52.86% (core 244.728 × 174.690 µm) | closure A, `check_cells` |
-| Final utilization | | 57.75% | closure A, sign-off run |
-| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes on the final netlist | closure A, `scan-sim` |
-| clk_core insertion | at most 350 ps | 345.3 ps latest sink at SS | closure A, `check_clocks` |
-| Port registers | 280 to 350 ps | the 66 in the port groups 282.0 to 345.3 ps; 15 chain-end flops from 258.7 ps (miss) | closure A, `check_clocks` |
-| Skew outside the schedule | at most 80 ps | 58.1 ps at SS, 42.7 at FF | closure A, `check_clocks` |
-| Scheduled offsets | within 20 ps of intent at SS, at most 120 ps | spectrum -59.7, weight -58.3, FIFO write -38.8 against -60, -60, -40 (FF -31.6, -23.8, -22.7) | closure A, `check_clocks` |
-| Hold buffers | under 10% of cell area | 1.55% | closure A, `check_cells` |
-| SLVT share | at most 28% of cells | 2.58% of cells | closure A, `check_cells` |
-| Global-route overflow | 0 | 0 | closure A |
-| Detailed-route violations | 0 | 0 | closure A, sign-off run |
-| Setup, both modes | met at every corner | +25.3 ps at SS in `func` (worst) | closure A, sign-off run |
-| Hold, both modes | met at every corner | +3.2 ps at FF (worst) | closure A, sign-off run |
-| Power | | 186.3 mW (121.5 mW in the macros' Liberty, estimate) | closure A, sign-off run |
-| Static IR drop | 3% a rail | 2.03% (14.2 mV, estimate) | closure A, sign-off run |
-| DRC, LVS | clean | 0 judged markers on the deck's sampled windows; LVS traced clean | closure A, sign-off run |
-| Clock pin slew at TT | at most 60 ps | 62.7 ps on 6 of 13,787 pins (miss) | closure A, sign-off run |
-| Slew at SS | Liberty's 320 ps | 0 pins over, worst 271.1 ps | closure A, sign-off run |
-| Port buffers | every port | 214 data ports, each on one buffer at its pin | closure A, sign-off run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | closure E, sign-off run |
+| Mutants | both bars | 30 of 30, control draw 17 of 20 | closure E, sign-off run |
+| Macros placed | 18, 5,617.9 µm² | 18, 5,617.9 µm² | closure E, sign-off run |
+| Cells at synthesis | about 50,000 (estimate), sign-off ceiling 150,000 | 131,103 (13,787 flops) | closure E |
+| Cells in the final layout | | 134,850 (18,952.3 µm², no fill) | closure E, sign-off run |
+| Die area | 44,560 to 44,600 µm² (outline frozen) | 44,582.1 µm² (core 244.728 × 174.690 µm) | closure E, sign-off run |
+| Starting utilization | 53% | 52.86% (core 244.728 × 174.690 µm) | closure E, `check_cells` |
+| Final utilization | | 57.86% | closure E, sign-off run |
+| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes on the final netlist | closure E, `scan-sim` |
+| clk_core insertion | at most 350 ps | 344.7 ps latest sink at SS | closure E, `check_clocks` |
+| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS (171.4 to 221.8 at FF) | closure E, `check_clocks` |
+| Skew outside the schedule | at most 80 ps | 36.9 ps at SS, 41.8 at FF | closure E, `check_clocks` |
+| Scheduled offsets | within 20 ps of intent at SS, at most 120 ps | spectrum -62.2, weight -54.7, FIFO write -37.5 against -60, -60, -40 (FF -34.1, -27.2, -26.9) | closure E, `check_clocks` |
+| Hold buffers | under 10% of cell area | 1.61% | closure E, `check_cells` |
+| SLVT share | at most 28% of cells | 2.46% of cells | closure E, `check_cells` |
+| Global-route overflow | 0 | 0 | closure E |
+| Detailed-route violations | 0 | 0 | closure E, sign-off run |
+| Setup, both modes | met at every corner | +24.6 ps at SS in `func` (worst) | closure E, sign-off run |
+| Hold, both modes | met at every corner | +5.0 ps at FF (worst) | closure E, sign-off run |
+| Power | | 187.3 mW (121.5 mW in the macros' Liberty, estimate) | closure E, sign-off run |
+| Static IR drop | 3% a rail | 2.05% (14.3 mV, estimate) | closure E, sign-off run |
+| DRC, LVS | clean | 0 judged markers on the deck's sampled windows; LVS traced clean | closure E, sign-off run |
+| Clock pin slew at TT | at most 60 ps | 31.3 ps worst, 0 of 13,787 pins over | closure E, sign-off run |
+| Equivalence to the RTL | every register proved | 12 of 14,512 registers of `u_phase` not proved (miss, cause not found) | closure E, sign-off run |
+| Port buffers | every port | 214 data ports, each on one buffer at its pin | closure E, sign-off run |
 
 ## What is closed and what is open
 
@@ -77,39 +78,45 @@ Closed:
   coverage, the mutant bars, the four-state Icarus check, and the bench on
   the synthesized and final netlists (`gatesim`). The bench also passes at
   3, 5 and 6 lanes (`make lanes`).
-- Synthesis that keeps every register array's element names, so the
-  sign-off's `rtl` check proves the final netlist equal to the RTL.
+- Synthesis that keeps every register array's element names.
 - Constraints for `func` and `shift` with every crossing bounded.
 - The flow from synthesis to GDS, each stage a Tcl script that saves its
   database: floorplan at the frozen outline, macros on the M4 track grid and
   pins, power grid, placement with ten scan chains and a buffer at every data
-  port, tie cells and the clock tree with the skew schedule and the port
-  register groups, repair at SS and FF, global routing, detailed routing, the
-  ECO on the routed layout (clock trim, design rules, setup and hold), fill and GDS, and the hand-off views (`make views`).
-- The crossings, `rtl` and electrical checks, which the routed pass left
-  open, pass.
+  port, tie cells and the clock tree with the skew schedule, port-register
+  parts on taps of their own and wide leaves split, a second reading of the
+  clock groups in the repair stage, repair at SS and FF, global routing,
+  detailed routing, the ECO on the routed layout (clock trim, design rules,
+  setup and hold, a new session after DRT-1231), fill and GDS, and the
+  hand-off views (`make views`).
+- The clock pin slew at TT (`clocks` passes, 22 of 22 items) and the
+  port-register window (all 81 within 288.4 to 341.2 ps), the two items run
+  A left open, each fixed in the tree stage.
 - The project's own checks, each shown to fail on a bad input: the floorplan
   and scan check (CI), the scan shift simulation, the clock script
   (insertion, port registers, skew, schedule) and the cell script (hold
   buffers, SLVT, utilization).
 
 Open:
-- `clocks` (sign-off): 6 of 13,787 clock pins see 62.7 ps of slew at TT
-  against 60, all on one leaf net of the output FIFO's write registers that
-  the tree builder spread over 75 µm. Three attempts missed it: smaller leaf
-  clusters in the tree stage (run A), and a split of that leaf in the ECO
-  stage, which cost setup when the port groups' leaves were split too (run
-  B), then hold behind the new buffer (run C), then the ECO route with
-  15 ps of hold margin (run D, DRT-1231). The flow is back to run A's, which
-  built this layout. A split belongs in the tree stage, before routing.
-- Port-register window (own check): the 66 registers in the port groups
-  land within 282.0 to 345.3 ps at SS, but the tree stage did not count the
-  `scan_out` pins as ports, so the 15 scan-chain ends that drive them stay in
-  their units' trees, from 258.7 ps. The fix is to count them in the tree
-  stage's port search, which needs a new layout from the tree on.
-- Release 1.0 is commit `77374b9`, cut from this layout, the best routed
-  database, without `SIGNOFF PASS`, since the two items above remain.
-  `signoff run --release` cannot pass while they are open, and was not run.
+- `rtl` (sign-off), run E: 12 of 14,512 registers of `u_phase`
+  (`acc_re[21]` to `[29]`, `total_re[18]` to `[20]`) are not proved equal
+  to the RTL. The check finds no partner in the final netlist for two RTL
+  registers that synthesis merged with equal ones (`total_re[21]`,
+  `pair_re[1][18]`), and every difference comes through them. The
+  synthesized netlist is run A's, where the same check proved every
+  register, and the bench on run E's final netlist passes; what in run E's
+  layout stages keeps the check from pairing them is not found.
+- The sign-off run of run E and its own checks ran as separate commands on
+  one build, not as one `make signoff`, and the make itself resumed after the
+  ECO stage changed; the stages before the ECO are unchanged by content.
+- `signoff run --release` was started beside the sign-off run, killed once
+  by the machine's memory limit and stopped by hand the second time once
+  `rtl` had failed, so it has not run to its end.
+- Release 1.0 is commit `77374b9`, cut from closure run A's layout, without
+  `SIGNOFF PASS`: its sign-off run ended `SIGNOFF OPEN` on the clock pin slew
+  at TT (62.7 ps on 6 of 13,787 pins against 60) and its port-register
+  window was missed by 15 scan-chain flops. The flow at HEAD builds run E's
+  layout, not run A's; `77374b9` builds run A's.
 
 ## Using it
 
@@ -171,15 +178,17 @@ time the block.
 - Yosys merges equal registers even under `keep`, so duplicated flops meant
   to split a fanout only stay apart when their inputs differ.
 - The derates spread one port register's early and late arrivals at SS over
-  about 45 ps, so a port group's arrivals span 45 to 62 ps of the 70 ps
-  window, and its margins are a few ps at each end.
-- The tree stage's flavour trim drops the placement estimate of the nets of
-  each cell it tries, so its figures for the groups it trims read a few ps
-  off (the `u_rst_core` port group 14 ps). The ECO stage trims again on
-  extracted parasitics, which a flavour change keeps.
-- The weight column of lane 2 comes out 8 ps later than its offset and
-  cannot be made earlier, since its two buffers are already SLVT and it has
-  no delay chain.
+  about 45 ps, so a port part's arrivals span 44 to 50 ps of the 70 ps
+  window; in run E the margins are 8.4 ps at the early end and 8.8 ps at
+  the late one.
+- On placement parasitics a flavour change drops the estimate of the cell's
+  nets until the next estimate, so the tree stage no longer trims by
+  flavour, the repair stage moves the clock groups by whole buffers from one
+  reading in a session of its own, and only the ECO stage trims by flavour,
+  on extracted parasitics. Single macro columns stay up to 5.8 ps off their
+  offset after that trim (run E).
+- The ECO stage's recovery from DRT-1231 runs the whole stage again in a new
+  session, about 20 minutes more; it was needed in run E.
 - The routing demand map counts global-route guides against tracks, so its
   percentages are a proxy while the router reports no overflow.
 - The DRC deck ran on 90 of the die's 450 windows, as the sign-off samples
