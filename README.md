@@ -17,10 +17,12 @@ stopped in the ECO stage, where detailed routing hit DRT-1231 (a pin
 without an access point); the ECO stage was changed (`f08d86d`) and make
 went on in the same build folder, where every stage before the ECO was
 unchanged by content. The whole sign-off run of that build at `7242ba5`,
-which commits its views, ended `SIGNOFF OPEN`: every check passed but
-`rtl`, which does not prove 12 registers of `u_phase` equal to the RTL
-(listed in `signoff/pending` with what is known; cause not found). The clock
-pin slew at TT and the port-register window, open after run A, now pass.
+which commits its views with an empty pending list, ended `SIGNOFF FAIL`:
+28 checks passed, and `rtl` failed, since it does not prove 12 registers of
+`u_phase` equal to the RTL (cause not found). `rtl` is now listed in
+`signoff/pending` with what is known; the run with that row was not
+repeated. The clock pin slew at TT and the port-register window, open after
+run A, now pass, and every project script passes.
 The sign-off run and the project's own checks ran side by side as separate
 commands rather than through `make signoff`, to fit the session, and
 `signoff run --release` was not completed. Release 1.0 stays at `77374b9`,
