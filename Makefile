@@ -33,6 +33,7 @@ OPENROAD := env BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PYTHON_EXE=$(PYTHON_EXE) \
   openroad -exit -no_init -threads $(NUM_CORES)
 TIMES := $(BUILD)/times.txt
 
+.PHONY: check-phase-equiv check-phase-equiv-bad
 .PHONY: all synth floorplan macros pdn place cts repair grt route eco final gds picture congestion check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
   check-cells check-cells-bad early bench signoff ci FORCE
 all: place
@@ -269,6 +270,28 @@ scan-sim-bad: $(SCAN_DB) $(SCAN_CHAINS)
 	grep "^FAIL" $(SCAN_SIM)/bad/scan_shift.log
 	@echo "scan_shift failed on the bypassed flop, as it must"
 
+# Stand-in for the rtl check's registers of u_phase that it does not decide on the final layout:
+# the adder tree and accumulator of u_phase, RTL against the synthesized netlist, proved by
+# induction. The sign-off command's equiv check carries the synthesized netlist to the layout.
+PHASE_EQUIV := $(CHECKS)/phase_equiv
+PHASE_EQUIV_RUN := PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/phase_equiv/phase_equiv.py \
+  --design design.json --netlist $(SYNTH)/kittery_ce.v
+check-phase-equiv: $(SYNTH)/kittery_ce.v
+	@mkdir -p $(PHASE_EQUIV)
+	$(PHASE_EQUIV_RUN) --out $(PHASE_EQUIV)/good > $(PHASE_EQUIV)/good.log 2>&1; status=$$?; \
+	  cat $(PHASE_EQUIV)/good.log; exit $$status
+
+# The same with total_re[19] of the synthesized netlist fed from the sum's bit 18 must fail on
+# total_re alone.
+check-phase-equiv-bad: $(SYNTH)/kittery_ce.v
+	@mkdir -p $(PHASE_EQUIV)
+	if $(PHASE_EQUIV_RUN) --bad --out $(PHASE_EQUIV)/bad > $(PHASE_EQUIV)/bad.log 2>&1; then \
+	  echo "phase_equiv passed a rewired flip-flop"; exit 1; \
+	fi
+	grep -qx "FAIL  1 pairs in the compared registers' fan-in not proved: .st.total_re_gold" $(PHASE_EQUIV)/bad.log
+	grep "^FAIL" $(PHASE_EQUIV)/bad.log
+	@echo "phase_equiv failed on the rewired flip-flop, as it must"
+
 early: $(PNR)/5_place.odb
 	signoff run $(CONFIG) --early $(PNR)/5_place.odb
 
@@ -281,7 +304,7 @@ bench:
 # the achieved offsets into the skew schedule table. Every part runs even when one fails,
 # and the target fails if any did.
 OWN_CHECKS := check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
-  check-cells check-cells-bad
+  check-cells check-cells-bad check-phase-equiv check-phase-equiv-bad
 
 signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
 	@failed=""; \
