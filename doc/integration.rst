@@ -597,14 +597,14 @@ early and late.
 Limits of the views and figures
 ===============================
 
-* The block is not signed off. Release 1.0 (closure run A) passes every
-  sign-off check but the clock pin slew at TT (6 of 13,787 pins at 62.7 ps
-  against 60), and 15 of its 81 ``clk_core`` port registers, the scan
-  chains' first and last flops, arrive from 258.7 ps at SS, below the
-  280 ps floor. The flow at HEAD (closure run E) closes both (31.3 ps worst
-  clock pin slew at TT; port registers 288.4 to 341.2 ps), but its sign-off
-  run does not prove 12 registers of ``u_phase`` equal to the RTL, for a
-  cause not yet found; the views under ``views/`` are run E's.
+* The block is not signed off. Release 1.0 is closure run F, one clean
+  ``make signoff``: every sign-off check passes but ``rtl``, which leaves
+  12 registers of ``u_phase`` unproved on this layout although the same
+  check proved every register on closure run A's final netlist, which is
+  proved equal to run F's flip-flop by flip-flop. The project's own proof
+  covers those registers ("Kittery-CE estimator slice", section "What is
+  closed and what is open"). The views under ``views/`` are run F's (and
+  run E's, which is the same layout).
 * The kit's SRAM macros have a typical-only view. Both SDCs derate the macro
   cells by 10% each way in place of slow and fast views, and every timing
   path, Liberty arc, power and IR figure that rests on them is an estimate.

@@ -26,11 +26,17 @@ in the repair stage. Its ECO stage stopped on DRT-1231 and was changed, and
 make went on in the same folder; its sign-off run and the project's scripts
 then ran side by side on that build.
 
-The block is not signed off. Run A's layout is the one release 1.0 is cut
-from: its sign-off leaves the clock pin slew at TT open, and the 15
-scan-chain ends miss the port-register window. Run E closes both, and its
-sign-off run fails ``rtl`` alone: 12 registers of ``u_phase`` are not
-proved equal to the RTL, for a cause not yet found.
+Run F is one ``make signoff`` from a clean clone of ``6565447`` into an
+empty build folder, in one piece. It builds run E's layout again, byte for
+byte, and its sign-off run ends ``SIGNOFF OPEN`` with ``rtl`` alone open,
+as a limit of the sign-off command (a pending row that starts with
+``tool:``), with the project's stand-in proof passing.
+
+The block is not signed off. Run A's layout left the clock pin slew at TT
+open, and 15 scan-chain ends missed the port-register window. Run E closes
+both; its sign-off run fails ``rtl`` alone, where the check does not prove
+12 registers of ``u_phase`` on a netlist that is proved equal to run A's,
+which it passed. Release 1.0 is cut from run F.
 
 Changes and their causes
 ========================
@@ -408,6 +414,100 @@ Hold buffers, SLVT               1.55%, 2.58%                     1.61%, 2.46%
 Power                            186.3 mW                         187.3 mW
 IR drop                          2.03%                            2.05%
 ================================ ================================ ================================
+
+Run F: one clean make signoff, and the rtl item
+==============================================
+
+The ``rtl`` miss of run E was read before run F (``closure_e/rtl_probe``):
+
+* Run A's final netlist and run E's are equal. ``equal_netlists.sh`` cuts
+  every flip-flop, clock gate and macro into inputs and outputs named by
+  instance and pin (their scan and clock pins aside) and proves the miter
+  with ABC: 27,757 cut points of the same names in each, ``UNSATISFIABLE``.
+  The same script on run E's netlist with one XNOR2 of ``u_phase`` made an
+  XOR2 finds the difference. The D-pin cone of ``u_phase/pair_re[18]``,
+  the flip-flop holding the RTL's ``pair_re[1][18]``, has the same 36 cells
+  in both.
+* ``signoff run --only rtl`` on each stage's database of run E's build gives
+  three verdicts: the floorplan database proves every register; placement,
+  tree and repair leave 30 registers of ``u_train`` (``tw_w1``) with seven
+  shift-register flops of ``u_train.g_sub[1]`` unpaired; global routing,
+  detailed routing, the ECO and the final database leave the 12 of
+  ``u_phase``. The stages add buffers, resize cells and swap like pins;
+  none changes a register's next state, as the equal netlists show.
+
+So the check's pairing of registers that synthesis merged or renamed
+depends on netlist structure that no register's function depends on. This
+is a limit of the sign-off command, not a design miss: ``rtl`` stays open in
+``signoff/pending`` with a reason that starts with ``tool:``. The project's
+stand-in, ``make check-phase-equiv`` (``scripts/phase_equiv``), proves the
+344 register bits of ``u_phase``'s adder tree and accumulator (the 12 and
+every register they read) equal between the RTL and the synthesized
+netlist, by induction over their fan-in alone; the sign-off's ``equiv``
+check, which passes, carries the synthesized netlist to the layout. The
+stand-in fails as it must when one flip-flop of the synthesized netlist
+reads the wrong bit of the sum. Synthesis itself is unchanged: the merge of
+``total_re[21]`` into ``total_re[20]`` is Yosys's width reduction of a
+register whose top bits are equal by sign extension. In a trial on a small
+module, ``keep`` on the register did not stop it; ``keep`` on every
+single-bit flip-flop did, but also kept a flip-flop that nothing reads, and
+the synthesis scripts have no setting for either. Run A's check paired
+these two registers on the same synthesized netlist.
+
+Run F is one ``make signoff`` from a clean clone of ``6565447`` into an
+empty build folder, started at 00:53 and not touched until it ended:
+synthesis to GDS, the views, the whole sign-off run with ``--record``, and
+the project's checks with their bad cases, the phase-register proof among
+them. Its flow is run E's: every stage report, the views, the layout
+pictures and the recorded figures came out byte for byte the same as run
+E's (the synthesized netlist differs only in its source-path attributes),
+including the ECO stage's second session after DRT-1231 on the same lane 1
+flop. Stage times (eight threads): synthesis 290 s, floorplan 25, macros 16,
+power grid 95, placement 577, tree 495, repair 348, global route 593,
+detailed route 1,333, ECO 1,862 (both sessions), final 198.
+
+Its sign-off run (``closure_f/signoff_run_f.txt``) ended::
+
+    OPEN  rtl          5 of 6 items passed, 807 s
+            fail registers: 12 of 14512 registers' next states differ from the RTL: u_phase.acc_re[21], u_phase.acc_re[22], u_phase.acc_re[23], u_phase.acc_re[24], u_phase.acc_re[25] and 7 more [open: tool: ...]
+            note: 2 registers of the RTL have no partner: u_phase.total_re[21], u_phase.pair_re[1][18]
+    SIGNOFF OPEN kittery_ce (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed, with run E's figures to the last digit: setup
++24.6 ps at SS and hold +5.0 ps at FF, worst clock pin slew at TT 31.3 ps,
+IR 2.05%, power 187.3 mW, DRC and LVS clean, the committed views equal to
+the ones built (``rebuilt``), and ``runs/signoff.csv`` unchanged by
+``--record``. The worst setup and hold path of each mode and corner are in
+``closure_f/worst_paths.txt`` (``scripts/worst_paths.py``).
+
+The project's checks in the same make all passed, and every bad case failed
+as it must (``closure_f/check_clocks_f.txt``, ``check_cells_f.txt``,
+``scan_shift_f.txt``, ``phase_equiv_f.txt``); make ended "Sign-off and the
+project's own checks passed"::
+
+    PASS  clk_core latest sink arrival 344.7 ps at SS (u_phase/pilot_word[1733]$_DFF_P_/CLK), at most 350
+    PASS  clk_core port registers (81) arrive from 288.4 ps (early) to 341.2 ps (late) at SS, within 280 to 350
+    PASS  clk_core skew outside the schedule 36.9 ps at SS over 13376 registers (41.8 at FF), at most 80
+    PASS  hold buffers 1.61% of standard-cell area (4186 cells, 305.2 of 18952.3 um2), under 10%
+    PASS  SLVT 2.46% of standard cells (3320 of 134850), 2.70% of their area, at most 28% of cells
+    SCAN SHIFT PASS
+    PASS  every bit of the compared registers is proved equal to the RTL
+
+The check script rewrote ``constraints/skew_schedule.csv`` with the same
+offsets; only its header's commit changed.
+
+``signoff run --release`` then ran on the same build with its own output
+folder (``closure_f/signoff_release_f.txt``), beside the project's checks.
+It passed 29 checks, ``record`` among them, and failed ``rtl``, since the
+release bars take no open item::
+
+    FAIL  rtl          5 of 6 items passed, 757 s
+    SIGNOFF FAIL kittery_ce (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+
+Release 1.0 is cut from run F's layout: the best routed database, with
+``rtl`` open for the reason above and every other check passing. Runs A to
+F are the closure's attempts at ``SIGNOFF PASS``; E and F
+each ended on this item alone.
 
 Checked and not checked
 =======================

@@ -91,5 +91,17 @@ figures on the extracted layout.
      - 0
      - 0 router markers; deck clean on its sampled windows
 
+   * - :doc:`closure` (run F, release 1.0)
+     - ``28d96f1``
+     - GDS, views, a whole sign-off run and every project check from one clean ``make signoff``; run E's layout byte for byte
+     - 131,103
+     - 18,952 (final, no fill)
+     - 57.9% (final)
+     - +24.6 (sign-off, every mode and corner)
+     - 0.0
+     - +5.0 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
+
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.
