@@ -26,9 +26,11 @@ swaps) that change no register's function. The project's stand-in,
 equal to the RTL on the synthesized netlist, and the sign-off's `equiv`
 check carries that netlist to the layout. Every project script passes.
 `signoff run --release` on the same build failed `rtl` alone, since the
-release bars take no open item. Release 1.0 is the commit titled "Release
-1.0: closure run F", cut from run F's layout without `SIGNOFF PASS`, for
-the `rtl` item alone.
+release bars take no open item. Release 1.0 is commit `d440c5e`, which
+records run F and is cut from its layout without `SIGNOFF PASS`, for the
+`rtl` item alone. The figures below come from run F's build at `6565447`;
+`d440c5e` and later commits change no flow or RTL file, and of the
+constraints only the skew schedule table's header, which names the run.
 
 ## Targets and results
 
