@@ -459,8 +459,10 @@ empty build folder, started at 00:53 and not touched until it ended:
 synthesis to GDS, the views, the whole sign-off run with ``--record``, and
 the project's checks with their bad cases, the phase-register proof among
 them. Its flow is run E's: every stage report, the views, the layout
-pictures and the recorded figures came out byte for byte the same as run
-E's (the synthesized netlist differs only in its source-path attributes),
+pictures, the final netlist and DEF and the recorded figures came out byte
+for byte the same as run E's (the synthesized netlist differs only in its
+source-path attributes, the GDS only in its libraries' and cells' time
+stamps),
 including the ECO stage's second session after DRT-1231 on the same lane 1
 flop. Stage times (eight threads): synthesis 290 s, floorplan 25, macros 16,
 power grid 95, placement 577, tree 495, repair 348, global route 593,

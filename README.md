@@ -15,7 +15,7 @@ clock skew on the macro clock pins.
 one `make signoff` from a clean clone of `6565447` into an empty build
 folder, run in one piece: synthesis to GDS, the views, the whole sign-off
 run with `--record` and every project check with its bad case. It built
-run E's layout again byte for byte. Its sign-off run ended `SIGNOFF OPEN`:
+run E's layout again byte for byte (the GDS but for its time stamps). Its sign-off run ended `SIGNOFF OPEN`:
 28 checks passed, and `rtl` is open under a pending row that starts with
 `tool:`. The check leaves 12 registers of `u_phase` unproved on this
 layout, but this final netlist is proved equal, flip-flop by flip-flop, to
