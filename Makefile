@@ -270,9 +270,10 @@ scan-sim-bad: $(SCAN_DB) $(SCAN_CHAINS)
 	grep "^FAIL" $(SCAN_SIM)/bad/scan_shift.log
 	@echo "scan_shift failed on the bypassed flop, as it must"
 
-# Stand-in for the rtl check's registers of u_phase that it does not decide on the final layout:
-# the adder tree and accumulator of u_phase, RTL against the synthesized netlist, proved by
-# induction. The sign-off command's equiv check carries the synthesized netlist to the layout.
+# Proof of u_phase's adder tree and accumulator, RTL against the synthesized netlist, by
+# induction. It stood in for the sign-off's rtl check while that item was open (closure runs E
+# and F), and proves acc_re[0..4] and acc_im[0..4], whose compare points the check rests on
+# random cycles. The sign-off command's equiv check carries the synthesized netlist to the layout.
 PHASE_EQUIV := $(CHECKS)/phase_equiv
 PHASE_EQUIV_RUN := PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/phase_equiv/phase_equiv.py \
   --design design.json --netlist $(SYNTH)/kittery_ce.v

@@ -688,7 +688,8 @@ size.
      - ``503cbbf``
    * - Synthesis reads unpacked arrays as registers, not memories
        (``--no-implicit-memories``), so every array element keeps its RTL
-       name.
+       array's name (with a flattened index, as the fourth change below
+       found).
      - The ``rtl`` report of the same run: 6,408 of 11,811 registers
        unmatched, since flops were named by widened memory word.
      - ``503cbbf``
@@ -698,11 +699,27 @@ size.
      - The specification's lane range of 3 to 6: at three lanes a weight
        bank holds 160 words, and words 128 to 159 overwrote 0 to 31.
      - ``28d96f1``
+   * - Every register array is declared packed (``logic [0:N-1][W-1:0]``,
+       or an array of a signed element type), in ``ce_cordic``, ``ce_input``,
+       ``ce_lane``, ``ce_phase``, ``ce_recip`` and ``ce_train``. Synthesis
+       names such a register by its flattened bit (``pair_re[38]`` holds
+       ``pair_re[1][18]``) whether the array is packed or unpacked; declared
+       packed, the RTL's register bit carries that flattened name too. The
+       synthesized netlist is unchanged but for its source-line attributes.
+     - The ``rtl`` report of closure runs E and F: 12 registers of
+       ``u_phase`` left unproved, and on one build a verdict that changed
+       from stage to stage (30 registers of ``u_train`` after placement).
+       Every register the check could not pair sat in an unpacked array or
+       was merged into one. With the arrays packed, the check proves every
+       register on run F's final netlist and on its placement and
+       global-route databases.
+     - see ``runs/closure.rst``, Run G
 
 After each change the bench, coverage, the mutant bars and the four-state
 run passed again. The layout of the closure pass (``runs/closure.rst``) was
-synthesized from the RTL with all three changes, and its ``rtl`` check
-compares that RTL with the final netlist.
+synthesized from the RTL with the first three changes, and closure run G from
+the RTL with all four; its ``rtl`` check compares that RTL with the final
+netlist.
 
 The new synthesis has 131,103 cells, against 134,282 at the freeze, with the
 same 13,787 flops.

@@ -55,10 +55,10 @@ module ce_cordic #(
   // stage 0 the scaled input. The sign of y is kept in GROUPS copies so each
   // drives only its own slice of the selects.
   logic [STAGES-1:0] zero;
-  coord_t x_stage [STAGES];
-  coord_t y_stage [STAGES];
-  logic [15:0] a_stage [STAGES];
-  (* keep *) logic [GROUPS-1:0] up_stage [STAGES];
+  coord_t [0:STAGES-1] x_stage;
+  coord_t [0:STAGES-1] y_stage;
+  logic [0:STAGES-1][15:0] a_stage;
+  (* keep *) logic [0:STAGES-1][GROUPS-1:0] up_stage;
 
   function automatic logic group_up(input logic [GROUPS-1:0] copies, input int bit_index);
     group_up = copies[bit_index * GROUPS / XW];

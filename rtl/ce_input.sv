@@ -102,7 +102,7 @@ module ce_input #(
   logic        next_half;
   logic        need_train;
   logic        train_wait;
-  half_state_t half_state [2];
+  half_state_t [0:1] half_state;
   logic        done;
   logic        done_half;
 

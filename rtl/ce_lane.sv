@@ -187,8 +187,9 @@ module ce_lane #(
   logic [1:0] wgt_read;
   logic [WEIGHT_BITS-1:0] wgt_raddr;
   logic [63:0] wgt_rdata [2];
-  logic signed [15:0] w_re [5:7];
-  logic signed [15:0] w_im [5:7];
+  typedef logic signed [15:0] w_t;
+  w_t [5:7] w_re;
+  w_t [5:7] w_im;
   logic signed [15:0] wt_re;
   logic signed [15:0] wt_im;
 
@@ -208,8 +209,9 @@ module ce_lane #(
   logic signed [15:0] rot_use_s;
   logic signed [12:0] rotated_re;
   logic signed [12:0] rotated_im;
-  logic signed [12:0] u_re [6:8];
-  logic signed [12:0] u_im [6:8];
+  typedef logic signed [12:0] u_t;
+  u_t [6:8] u_re;
+  u_t [6:8] u_im;
 
   always_ff @(posedge gclk) begin
     rot_use_c <= (issue[2].kind == PASS2) ? rot1_c : rot0_c;
@@ -258,8 +260,9 @@ module ce_lane #(
   logic signed [16:0] drift_im;
   logic signed [16:0] leak_re;
   logic signed [16:0] leak_im;
-  logic signed [16:0] v_re [8:11];
-  logic signed [16:0] v_im [8:11];
+  typedef logic signed [16:0] v_t;
+  v_t [8:11] v_re;
+  v_t [8:11] v_im;
 
   function automatic logic signed [16:0] pull(input logic signed [16:0] drift, input logic [4:0] shift);
     pull = (shift == 5'd0) ? 17'sd0 : (drift >>> shift);

@@ -57,7 +57,7 @@ module ce_phase #(
   // finds its weight in pilot_word[i].
   logic pilot_clk;
   logic capture;
-  logic [32:0] pilot_word [PILOTS];
+  logic [0:PILOTS-1][32:0] pilot_word;
   logic [5:0] captured;
   logic [5:0] pending;
 
@@ -131,7 +131,7 @@ module ce_phase #(
 
   logic [PILOTS-1:0] fetch_select;
   logic [32:0] group_pick [GROUPS];
-  logic [32:0] group_word [GROUPS];
+  logic [0:GROUPS-1][32:0] group_word;
   logic [32:0] next_pick;
   logic [31:0] head_weight;
   logic [31:0] next_weight;
@@ -252,8 +252,9 @@ module ce_phase #(
   // Lane products, registered on entry
   logic entry_valid;
   logic entry_last;
-  logic signed [18:0] entry_re [LANES];
-  logic signed [18:0] entry_im [LANES];
+  typedef logic signed [18:0] entry_t;
+  entry_t [0:LANES-1] entry_re;
+  entry_t [0:LANES-1] entry_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,8 +275,9 @@ module ce_phase #(
   // Adder tree
   logic pair_valid;
   logic pair_last;
-  logic signed [19:0] pair_re [PAIRS];
-  logic signed [19:0] pair_im [PAIRS];
+  typedef logic signed [19:0] pair_t;
+  pair_t [0:PAIRS-1] pair_re;
+  pair_t [0:PAIRS-1] pair_im;
   logic total_valid;
   logic total_last;
   logic signed [21:0] total_re;

@@ -13,10 +13,10 @@ module ce_recip (
 
   localparam int STAGES = 8;
 
-  logic [15:0] rem     [STAGES-1];
-  logic [14:0] divisor [STAGES-1];
-  logic [17:0] triple  [STAGES-1];
-  logic [15:0] quo     [STAGES];
+  logic [0:STAGES-2][15:0] rem;
+  logic [0:STAGES-2][14:0] divisor;
+  logic [0:STAGES-2][17:0] triple;
+  logic [0:STAGES-1][15:0] quo;
 
   // Bit 14 and 3dt
   // Differences are wide enough for their sign. The bits between sign and

@@ -68,7 +68,7 @@ module ce_train #(
   // Noise variance as it stood when the first beat was taken at the port.
   // The beat stream trails the port by two cycles, so the register value
   // is delayed to match, on the free-running clock.
-  logic [15:0] nv_delay [2];
+  logic [0:1][15:0] nv_delay;
 
   always_ff @(posedge clk) begin
     nv_delay[0] <= cfg_nv;
@@ -246,8 +246,9 @@ module ce_train #(
                       | ({12{sign_i && !sign_q}} & sum)
                       | ({12{sign_i && sign_q}} & difference_negated);
 
-    logic signed [11:0] est_i [1:RECIP_OUT];
-    logic signed [11:0] est_q [1:RECIP_OUT];
+    typedef logic signed [11:0] est_t;
+    est_t [1:RECIP_OUT] est_i;
+    est_t [1:RECIP_OUT] est_q;
 
     always_ff @(posedge gclk) begin
       est_i[1] <= est_i_next;
@@ -264,8 +265,8 @@ module ce_train #(
     logic [55:0] square_next_q;
     logic [55:0] sum_rows;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [22:0] square_i [2];
-    logic [22:0] square_q [2];
+    logic [0:1][22:0] square_i;
+    logic [0:1][22:0] square_q;
     logic        est_zero;
 
     assign square_next_i = square_rows(est_i[1]);
@@ -282,7 +283,7 @@ module ce_train #(
     // Denominator, zero taken as one
     logic [27:0] sum_level1 [4];
     logic [27:0] sum_level2 [3];
-    logic [22:0] denom_rows [2];
+    logic [0:1][22:0] denom_rows;
     logic        denom_zero;
     logic [21:0] denom_sum;
     logic [21:0] denom;
@@ -312,7 +313,7 @@ module ce_train #(
     logic [4:0]  lead;
     logic [15:0] normalized;
     logic [15:0] divisor;
-    logic [4:0]  shift [5:15];
+    logic [5:15][4:0] shift;
 
     assign lead = lead_zeros(denom);
     assign normalized = 16'((denom << lead) >> 6);
@@ -337,8 +338,8 @@ module ce_train #(
     // Weight products, carry-save then added
     logic [83:0] product_next_i;
     logic [83:0] product_next_q;
-    logic [27:0] rows_i [3];
-    logic [27:0] rows_q [3];
+    logic [0:2][27:0] rows_i;
+    logic [0:2][27:0] rows_q;
     logic [55:0] last_i;
     logic [55:0] last_q;
 

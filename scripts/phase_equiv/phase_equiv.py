@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Equivalence of the phase tracker's adder-tree and accumulator registers, RTL against synthesis.
 
-The project's own stand-in for the part of the sign-off command's rtl check that it does not
-prove on run E's final layout (the rtl item pending in the sign-off): the registers of u_phase
-named in REGISTERS below, which hold the pilot products' adder tree (entry, pair, total) and the
-accumulator. It compares the RTL
+A proof of the registers of u_phase named in REGISTERS below, which hold the pilot products'
+adder tree (entry, pair, total) and the accumulator. It stood in for the sign-off command's rtl
+check while that item was open (closure runs E and F, where the check left 12 of these registers
+unproved), and it proves acc_re[0..4] and acc_im[0..4] by induction, whose compare points the
+check rests on random cycles. It compares the RTL
 of u_phase with the synthesized netlist of u_phase, register by register:
 
   1. the RTL is elaborated as synthesis reads it (same front end and arguments) and the
