@@ -699,9 +699,14 @@ size.
      - The specification's lane range of 3 to 6: at three lanes a weight
        bank holds 160 words, and words 128 to 159 overwrote 0 to 31.
      - ``28d96f1``
-   * - Every register array is declared packed (``logic [0:N-1][W-1:0]``,
-       or an array of a signed element type), in ``ce_cordic``, ``ce_input``,
-       ``ce_lane``, ``ce_phase``, ``ce_recip`` and ``ce_train``. Synthesis
+   * - Every register array but ``ce_phase``'s ``pilot_word`` is declared
+       packed (``logic [0:N-1][W-1:0]``, or an array of a signed element
+       type), in ``ce_cordic``, ``ce_input``, ``ce_lane``, ``ce_phase``,
+       ``ce_recip`` and ``ce_train``, and so is ``ce_input``'s next-state
+       array of the half states. ``pilot_word`` stays unpacked because the
+       four-state Icarus run cannot elaborate its reset clear (a bit select
+       under a variable index) on a packed array, and a clear written
+       otherwise changed the synthesized ``u_phase`` by 215 cells. Synthesis
        names such a register by its flattened bit (``pair_re[38]`` holds
        ``pair_re[1][18]``) whether the array is packed or unpacked; declared
        packed, the RTL's register bit carries that flattened name too. The

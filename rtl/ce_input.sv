@@ -113,7 +113,7 @@ module ce_input #(
   logic        next_half_next;
   logic        need_train_next;
   logic        train_wait_next;
-  half_state_t half_state_next [2];
+  half_state_t [0:1] half_state_next;
 
   logic        keep;
   logic        keep_last;

@@ -57,7 +57,9 @@ module ce_phase #(
   // finds its weight in pilot_word[i].
   logic pilot_clk;
   logic capture;
-  logic [0:PILOTS-1][32:0] pilot_word;
+  // Unpacked, unlike the other register arrays: the four-state Icarus run cannot take the reset
+  // clear's bit select under a variable index of a packed array.
+  logic [32:0] pilot_word [PILOTS];
   logic [5:0] captured;
   logic [5:0] pending;
 
