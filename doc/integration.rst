@@ -12,11 +12,10 @@ clock pins.
 
 These notes give the chip team what it needs to place and time the block. The
 function is specified in the plan (Kittery-CE estimator slice: the plan), and
-the ports, registers and protocols in Kittery-CE interfaces. The block is not
-signed off yet. What is still open at the chip's boundary is listed under
-`Limits of the views and figures`_, and every measured figure is collected
-under `Measured figures`_, so that the release run can replace them in one
-place.
+the ports, registers and protocols in Kittery-CE interfaces. The block is
+signed off by release 1.0's run (closure run G). What holds at the chip's
+boundary is listed under `Limits of the views and figures`_, and every
+measured figure is collected under `Measured figures`_.
 
 Outline and pins
 ================
@@ -399,7 +398,7 @@ Chains     Clock        Ports
 9          ``pclk``     ``scan_in[9]``, ``scan_out[9]``
 ========== ============ =====================================
 
-The chain lengths of the routed pass are under `Measured figures`_. ``make
+The chain lengths of the release run are under `Measured figures`_. ``make
 scan-sim`` shifts a pattern through every chain of the final netlist and
 compares it at ``scan_out``.
 
@@ -470,12 +469,12 @@ Command                      What it does
 Measured figures
 ================
 
-Every figure below comes from closure run A (``runs/closure.rst``): one
-``make signoff`` from a clean clone, its whole sign-off run and the project's
-scripts on its final layout. Figures marked as estimates rest on the macros'
+Every figure below comes from closure run G (``runs/closure.rst``), the
+release run: one ``make signoff`` from a clean clone, its whole sign-off run
+and the project's scripts on its final layout, which is also runs E and F's. Figures marked as estimates rest on the macros'
 typical-only view.
 
-.. list-table:: Worst slack by mode and corner (closure run A, sign-off run)
+.. list-table:: Worst slack by mode and corner (closure run G, sign-off run)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -485,96 +484,95 @@ typical-only view.
      - Hold ps
    * - ``func``
      - SS
-     - +25.3
-     - +10.0
+     - +24.6
+     - +5.5
    * - ``func``
      - TT
-     - +201.1
-     - +7.3
+     - +195.2
+     - +6.4
    * - ``func``
      - FF
      - +253.7
-     - +3.2
+     - +5.0
    * - ``shift``
      - SS
-     - +652.1
-     - +10.0
+     - +650.3
+     - +5.5
    * - ``shift``
      - TT
-     - +724.0
-     - +7.3
+     - +723.0
+     - +6.4
    * - ``shift``
      - FF
-     - +765.1
-     - +3.2
+     - +764.2
+     - +5.0
 
 Paths that touch a macro are estimates.
 
-.. list-table:: Clock, power and layout figures (closure run A)
+.. list-table:: Clock, power and layout figures (closure run G)
    :header-rows: 1
    :widths: 28 20 36 16
 
    * - Figure
      - Specification
-     - Closure run A
+     - Closure run G
      - Source
    * - Latest ``clk_core`` sink at SS
      - At most 350 ps
-     - 345.3 ps
+     - 344.7 ps
      - ``check-clocks``
    * - ``clk_core`` port registers at SS
      - 280 to 350 ps
-     - The 66 in the port groups from 282.0 ps (early) to 345.3 ps (late),
-       174.5 to 219.6 ps at FF. The 15 scan-chain ends that drive
-       ``scan_out`` from 258.7 ps, a miss
+     - All 81 from 288.4 ps (early) to 341.2 ps (late), 171.4 to 221.8 ps
+       at FF
      - ``check-clocks``
    * - Port registers around their mean arrival
      - Within 44.4 ps (sign-off's bar)
-     - 34.0 ps at SS
+     - 17.0 ps at SS, 14.1 ps at FF
      - Sign-off run
    * - ``clk_core`` skew outside the schedule
      - At most 80 ps
-     - 58.1 ps at SS, 42.7 ps at FF, over 13,376 registers
+     - 36.9 ps at SS, 41.8 ps at FF, over 13,376 registers
      - ``check-clocks``
    * - ``spectrum_clk`` offset
      - -60 ps, within 20 ps at SS
-     - -59.7 ps at SS, -31.6 ps at FF
+     - -62.2 ps at SS, -34.1 ps at FF
      - ``check-clocks``
    * - ``weight_clk`` offset
      - -60 ps, within 20 ps at SS
-     - -58.3 ps at SS, -23.8 ps at FF
+     - -54.7 ps at SS, -27.2 ps at FF
      - ``check-clocks``
    * - ``fifo_wclk`` offset
      - -40 ps, within 20 ps at SS
-     - -38.8 ps at SS, -22.7 ps at FF
+     - -37.5 ps at SS, -26.9 ps at FF
      - ``check-clocks``
-   * - Mean register arrival
+   * - Mean port-register arrival
      -
-     - ``clk_core`` 288.8 ps, ``clk_dec`` 109.5 ps, ``pclk`` 130.1 ps at SS
+     - ``clk_core`` 299.9 ps, ``clk_dec`` 108.3 ps, ``pclk`` 129.1 ps at SS
      - Sign-off run
    * - Clock pin slew at TT
      - At most 60 ps (sign-off's bar)
-     - 62.7 ps on 6 of 13,787 pins, a miss
+     - 31.3 ps worst, 0 of 13,787 pins over
      - Sign-off run
    * - Slew at SS
      - Liberty's 320 ps
-     - 0 pins over, worst 271.1 ps
+     - 0 pins over, worst 278.3 ps
      - Sign-off run
    * - Power, sustained workload
      -
-     - 186.3 mW at TT, of which 121.5 mW in the macros' Liberty (estimate)
+     - 187.3 mW at TT, of which 121.5 mW in the macros' Liberty (estimate)
      - Sign-off run
    * - Static IR drop
      - 3% of each rail
-     - 2.03% on VDD (14.2 mV), 1.91% on VSS (estimate)
+     - 2.05% on VDD (14.3 mV), 1.93% on VSS (estimate)
      - Sign-off run
    * - Standard cells
      -
-     - 134,447 (18,908.0 µm² without fill)
+     - 134,850 (18,952.3 µm² without fill)
      - Final stage
    * - Final utilization
      -
-     - 57.75%
+     - 57.86%
      - Final stage
    * - Scan chains
      - 10
@@ -597,14 +595,12 @@ early and late.
 Limits of the views and figures
 ===============================
 
-* The block is not signed off. Release 1.0 is closure run F, one clean
-  ``make signoff``: every sign-off check passes but ``rtl``, which leaves
-  12 registers of ``u_phase`` unproved on this layout although the same
-  check proved every register on closure run A's final netlist, which is
-  proved equal to run F's flip-flop by flip-flop. The project's own proof
-  covers those registers ("Kittery-CE estimator slice", section "What is
-  closed and what is open"). The views under ``views/`` are run F's (and
-  run E's, which is the same layout).
+* Release 1.0 is closure run G, one clean ``make signoff`` that ended
+  ``SIGNOFF PASS``, with ``signoff run --release`` passing on the same
+  build. The views under ``views/`` are run G's (and runs E and F's, which
+  are the same layout). Of the ``rtl`` check's compare points, 17 rest on
+  random cycles rather than a proof ("Kittery-CE estimator slice", section
+  "What is closed and what is open").
 * The kit's SRAM macros have a typical-only view. Both SDCs derate the macro
   cells by 10% each way in place of slow and fast views, and every timing
   path, Liberty arc, power and IR figure that rests on them is an estimate.

@@ -715,10 +715,11 @@ size.
        ``u_phase`` left unproved, and on one build a verdict that changed
        from stage to stage (30 registers of ``u_train`` after placement).
        Every register the check could not pair sat in an unpacked array or
-       was merged into one. With the arrays packed, the check proves every
-       register on run F's final netlist and on its placement and
-       global-route databases.
-     - see ``runs/closure.rst``, Run G
+       was merged into one. With the arrays packed (in probes the five
+       that held those registers, and all of them here), the check proves
+       every register on run F's final netlist, and with the five on its
+       placement and global-route databases too.
+     - ``e10f11d``, ``a7e3e64``
 
 After each change the bench, coverage, the mutant bars and the four-state
 run passed again. The layout of the closure pass (``runs/closure.rst``) was

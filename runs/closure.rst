@@ -32,11 +32,17 @@ byte, and its sign-off run ends ``SIGNOFF OPEN`` with ``rtl`` alone open,
 as a limit of the sign-off command (a pending row that starts with
 ``tool:``), with the project's stand-in proof passing.
 
-The block is not signed off. Run A's layout left the clock pin slew at TT
-open, and 15 scan-chain ends missed the port-register window. Run E closes
-both; its sign-off run fails ``rtl`` alone, where the check does not prove
-12 registers of ``u_phase`` on a netlist that is proved equal to run A's,
-which it passed. Release 1.0 is cut from run F.
+Run G is one ``make signoff`` from a clean clone of ``a7e3e64`` into an
+empty build folder, in one piece, with the RTL's register arrays declared
+packed. Its synthesized netlist and layout are run F's, and its sign-off run
+ends ``SIGNOFF PASS``; ``signoff run --release`` passes on the same build.
+
+Run A's layout left the clock pin slew at TT open, and 15 scan-chain ends
+missed the port-register window. Run E closes both; its sign-off run and
+run F's fail ``rtl`` alone, where the check does not prove 12 registers of
+``u_phase`` on a netlist that is proved equal to run A's, which it passed.
+Run G closes ``rtl`` in the RTL's declarations (section Run G). Release 1.0
+is cut from run G, and the block is signed off.
 
 Changes and their causes
 ========================
@@ -416,7 +422,7 @@ IR drop                          2.03%                            2.05%
 ================================ ================================ ================================
 
 Run F: one clean make signoff, and the rtl item
-==============================================
+===============================================
 
 The ``rtl`` miss of run E was read before run F (``closure_e/rtl_probe``):
 
@@ -511,6 +517,97 @@ Release 1.0 is cut from run F's layout: the best routed database, with
 F are the closure's attempts at ``SIGNOFF PASS``; E and F
 each ended on this item alone.
 
+Run G: packed register arrays, and SIGNOFF PASS
+===============================================
+
+Run F's reading of the ``rtl`` miss, a limit of the sign-off command alone,
+was incomplete. The probes in ``closure_g/rtl_probe`` (``results.txt``) ran
+the check on run F's own databases with the RTL changed, so that only the
+RTL that the check reads differed:
+
+* Every register that the check could not pair, in runs E and F and in the
+  probes, sat in an unpacked array (``pair_re[1][18]``,
+  ``u_train.g_sub[1].shift[15][4]``) or had been merged into one
+  (``total_re[21]``). Synthesis (``read_slang --no-implicit-memories``)
+  names such a flop by its flattened bit, ``pair_re[38]`` for the RTL's
+  ``pair_re[1][18]``, while the check names the RTL's register by element.
+* Giving the adder tree's total its exact width (21 bits at four lanes), so
+  that no register copies another, moved the miss to 30 registers of
+  ``u_train``, a unit the change does not touch.
+* Declaring the five arrays that held unpaired registers packed made the
+  check prove every register on run F's final, placement and global-route
+  databases. With run E's RTL the same layout had given two different
+  misses there: 30 registers of ``u_train`` after placement, the 12 of
+  ``u_phase`` from global routing on.
+
+The RTL now declares its register arrays packed (``e10f11d``), as arrays of
+a signed element type where the elements are signed. A packed array is one
+vector, so the RTL's register carries the netlist's flattened name. The
+four-state Icarus run could not elaborate ``pilot_word``'s reset clear on a
+packed array, so ``pilot_word`` stays unpacked (``a7e3e64``); a clear
+written as a mask instead changed the synthesized ``u_phase`` by 215 cells.
+Both commits leave the synthesized netlist as it was, line for line but for
+its source attributes, and the bench, coverage, mutants, the lane counts 3,
+5 and 6 (``closure_g/lanes.txt``) and the four-state run pass on them. The
+plan's freeze record lists the change. The ``rtl`` row left
+``signoff/pending``, which is now empty.
+
+Run G is one ``make signoff`` from a clean clone of ``a7e3e64`` into an
+empty build folder, started at 05:48 and not touched until it ended:
+synthesis to GDS, the views, the whole sign-off run with ``--record``, and
+the project's checks with their bad cases. Its layout is run F's: every
+stage report, the final netlist and DEF, the views and the recorded
+figures are byte for byte the same (the SPEF differs in its date line), with
+the same ECO second session after DRT-1231. Stage times (eight threads):
+synthesis 258 s, floorplan 24, macros 17, power grid 95, placement 582,
+tree 425, repair 299, global route 518, detailed route 1,270, ECO 1,811
+(both sessions), final 185, GDS 16, views 244.
+
+Its sign-off run (``closure_g/signoff_run_g.txt``) ended::
+
+    PASS  rtl          7 of 7 items passed, 892 s
+            note: not a full proof: 17 of 43933 compare points rest on 20000 random cycles (u_phase.acc_im[0], u_phase.acc_im[1], u_phase.acc_im[2] and 14 more)
+    SIGNOFF PASS kittery_ce: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every figure equals run F's: setup +24.6 ps at SS and hold +5.0 ps at FF,
+worst clock pin slew at TT 31.3 ps, IR 2.05%, power 187.3 mW, DRC and LVS
+clean, the committed views equal to the ones built, and
+``runs/signoff.csv`` unchanged by ``--record``. The 17 compare points that
+rest on random cycles are listed in ``closure_g/rtl_undecided.txt``: ten of
+them, ``acc_re[0..4]`` and ``acc_im[0..4]``, are proved by the project's
+phase-register proof; the other seven (``phi_kept[0]``, ``rot_phase[0]``,
+``theta_kept[0]``, three of ``u_sincos``, ``u_regs.held_phase[0]``) are
+proved by no check. The worst setup and hold paths of each mode and corner
+are in ``closure_g/worst_paths.txt``.
+
+The project's checks in the same make all passed, and every bad case failed
+as it must (``closure_g/check_clocks_g.txt``, ``check_cells_g.txt``,
+``scan_shift_g.txt``, ``phase_equiv_g.txt``); make ended "Sign-off and the
+project's own checks passed", with run F's figures::
+
+    PASS  clk_core latest sink arrival 344.7 ps at SS (u_phase/pilot_word[1733]$_DFF_P_/CLK), at most 350
+    PASS  clk_core port registers (81) arrive from 288.4 ps (early) to 341.2 ps (late) at SS, within 280 to 350
+    PASS  clk_core skew outside the schedule 36.9 ps at SS over 13376 registers (41.8 at FF), at most 80
+    PASS  hold buffers 1.61% of standard-cell area (4186 cells, 305.2 of 18952.3 um2), under 10%
+    PASS  SLVT 2.46% of standard cells (3320 of 134850), 2.70% of their area, at most 28% of cells
+    SCAN SHIFT PASS
+    PASS  every bit of the compared registers is proved equal to the RTL
+
+The check script rewrote ``constraints/skew_schedule.csv`` with the same
+offsets; only its header's commit changed. The layout, route and congestion
+pictures in ``closure_g`` are byte for byte run F's, as is the small
+picture that the README shows.
+
+``signoff run --release`` then ran on the same build with its own output
+folder (``closure_g/signoff_release_g.txt``), beside the project's checks,
+started at 07:52 and ended at 08:24::
+
+    PASS  rtl          7 of 7 items passed, 807 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kittery_ce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.0 is cut from run G. The block is signed off.
+
 Checked and not checked
 =======================
 
@@ -523,7 +620,8 @@ Checked and not checked
   clock-to-output as the latest path, also for hold. The closure run's
   models were built by the same script and not compared again.
 * ``make lanes`` passed at 3, 5 and 6 lanes on ``27fa11f``
-  (``closure/lanes.txt``), and the four-state Icarus run passed there.
+  (``closure/lanes.txt``) and again on the RTL of ``a7e3e64``
+  (``closure_g/lanes.txt``), and the four-state Icarus run passed on both.
 * The tree stage's flavour trim reads its groups a few ps off, since a
   flavour change drops the placement estimate of the cell's nets; the ECO
   stage trims again on extracted parasitics, which a flavour change keeps.

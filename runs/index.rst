@@ -91,9 +91,21 @@ figures on the extracted layout.
      - 0
      - 0 router markers; deck clean on its sampled windows
 
-   * - :doc:`closure` (run F, release 1.0)
+   * - :doc:`closure` (run F)
      - ``28d96f1``
-     - GDS, views, a whole sign-off run and every project check from one clean ``make signoff``; run E's layout byte for byte
+     - GDS, views, a whole sign-off run and every project check from one clean ``make signoff``; run E's layout byte for byte; ``rtl`` open
+     - 131,103
+     - 18,952 (final, no fill)
+     - 57.9% (final)
+     - +24.6 (sign-off, every mode and corner)
+     - 0.0
+     - +5.0 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
+
+   * - :doc:`closure` (run G, release 1.0)
+     - ``a7e3e64``
+     - GDS, views, a whole sign-off run (``SIGNOFF PASS``), ``--release`` and every project check from one clean ``make signoff``; run F's layout byte for byte
      - 131,103
      - 18,952 (final, no fill)
      - 57.9% (final)

@@ -9,65 +9,58 @@ through a credit port. It is one flat ASAP7 block with four equalizer lanes
 and 18 SRAM macros, built for 1.125 GHz at SS (0.63 V, 100 C) with a scheduled
 clock skew on the macro clock pins.
 
-![Routing layers of the final GDS](runs/closure_f/final_gds_small.png)
+![Routing layers of the final GDS](runs/closure_g/final_gds_small.png)
 
-**Status: not signed off.** Closure run F (`runs/closure.rst`, Run F) is
-one `make signoff` from a clean clone of `6565447` into an empty build
-folder, run in one piece: synthesis to GDS, the views, the whole sign-off
-run with `--record` and every project check with its bad case. It built
-run E's layout again byte for byte (the GDS but for its time stamps). Its sign-off run ended `SIGNOFF OPEN`:
-28 checks passed, and `rtl` is open under a pending row that starts with
-`tool:`. The check leaves 12 registers of `u_phase` unproved on this
-layout, but this final netlist is proved equal, flip-flop by flip-flop, to
-run A's, on which the same check proved every register, and on one build
-its verdict changes from stage to stage with edits (buffers, sizes, pin
-swaps) that change no register's function. The project's stand-in,
-`make check-phase-equiv`, proves those registers and everything they read
-equal to the RTL on the synthesized netlist, and the sign-off's `equiv`
-check carries that netlist to the layout. Every project script passes.
-`signoff run --release` on the same build failed `rtl` alone, since the
-release bars take no open item. Release 1.0 is commit `d440c5e`, which
-records run F and is cut from its layout without `SIGNOFF PASS`, for the
-`rtl` item alone. The figures below come from run F's build at `6565447`;
-`d440c5e` and later commits change no flow or RTL file, and of the
-constraints only the skew schedule table's header, which names the run.
+**Status: signed off.** Closure run G (`runs/closure.rst`, Run G) is one
+`make signoff` from a clean clone of `a7e3e64` into an empty build folder,
+run in one piece: synthesis to GDS, the views, the whole sign-off run with
+`--record` and every project check with its bad case. Its sign-off run
+ended `SIGNOFF PASS` (29 checks passed; `frozen`, `antenna`, `levels`,
+`faults` and `record` have nothing to judge here), every project script
+passed, and `signoff run --release` on the same build passed. The `rtl`
+item that runs E and F left open is closed in the RTL: register arrays are
+declared packed, so that the check pairs every register by name. Run G's
+layout is run F's, byte for byte. Release 1.0 is the commit "Release 1.0: closure run G",
+which records run G. The figures below come from run G's build at
+`a7e3e64`; later commits change no flow, RTL or constraint file but the
+skew schedule table's header, which names the run.
 
 ## Targets and results
 
-Figures from closure run F (`runs/closure.rst`), the clean `make signoff`
-at `6565447`: its sign-off run, recorded in `runs/signoff.csv`, and the
-project's own scripts in the same make. Run E's build gave the same
-figures, byte for byte.
+Figures from closure run G (`runs/closure.rst`), the clean `make signoff`
+at `a7e3e64`: its sign-off run, recorded in `runs/signoff.csv`, and the
+project's own scripts in the same make. Runs E and F built the same layout
+and gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | at most 500 core cycles a block | 499.5 | bench `workload`, seed 1 |
 | Pilot to R1 in every lane | at most 16 cycles | 16 (asserted in every run) | bench, all runs |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | closure F, sign-off run |
-| Mutants | both bars | 30 of 30, control draw 17 of 20 | closure F, sign-off run |
-| Macros placed | 18, 5,617.9 µm² | 18, 5,617.9 µm² | closure F, sign-off run |
-| Cells at synthesis | about 50,000 (estimate), sign-off ceiling 150,000 | 131,103 (13,787 flops) | closure F |
-| Cells in the final layout | | 134,850 (18,952.3 µm², no fill) | closure F, sign-off run |
-| Die area | 44,560 to 44,600 µm² (outline frozen) | 44,582.1 µm² (core 244.728 × 174.690 µm) | closure F, sign-off run |
-| Starting utilization | 53% | 52.86% (core 244.728 × 174.690 µm) | closure F, `check_cells` |
-| Final utilization | | 57.86% | closure F, sign-off run |
-| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes on the final netlist | closure F, `scan-sim` |
-| clk_core insertion | at most 350 ps | 344.7 ps latest sink at SS | closure F, `check_clocks` |
-| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS (171.4 to 221.8 at FF) | closure F, `check_clocks` |
-| Skew outside the schedule | at most 80 ps | 36.9 ps at SS, 41.8 at FF | closure F, `check_clocks` |
-| Scheduled offsets | within 20 ps of intent at SS, at most 120 ps | spectrum -62.2, weight -54.7, FIFO write -37.5 against -60, -60, -40 (FF -34.1, -27.2, -26.9) | closure F, `check_clocks` |
-| Hold buffers | under 10% of cell area | 1.61% | closure F, `check_cells` |
-| SLVT share | at most 28% of cells | 2.46% of cells | closure F, `check_cells` |
-| Global-route overflow | 0 | 0 | closure F |
-| Detailed-route violations | 0 | 0 | closure F, sign-off run |
-| Setup, both modes | met at every corner | +24.6 ps at SS in `func` (worst) | closure F, sign-off run |
-| Hold, both modes | met at every corner | +5.0 ps at FF (worst) | closure F, sign-off run |
-| Power | | 187.3 mW (121.5 mW in the macros' Liberty, estimate) | closure F, sign-off run |
-| Static IR drop | 3% a rail | 2.05% (14.3 mV, estimate) | closure F, sign-off run |
-| DRC, LVS | clean | 0 judged markers on the deck's sampled windows; LVS traced clean | closure F, sign-off run |
-| Clock pin slew at TT | at most 60 ps | 31.3 ps worst, 0 of 13,787 pins over | closure F, sign-off run |
-| Equivalence to the RTL | every register proved | sign-off `rtl` passes 14,500 of 14,512 registers and leaves 12 of `u_phase` (open, `tool:` row: this netlist is proved equal to run A's, where the check passed all); stand-in `check-phase-equiv`: the 344 register bits of `u_phase`'s adder tree and accumulator, the 12 among them, proved equal to the RTL on the synthesized netlist | closure F, sign-off run and `check-phase-equiv` |
-| Port buffers | every port | 214 data ports, each on one buffer at its pin | closure F, sign-off run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | closure G, sign-off run |
+| Mutants | both bars | 30 of 30, control draw 17 of 20 | closure G, sign-off run |
+| Macros placed | 18, 5,617.9 µm² | 18, 5,617.9 µm² | closure G, sign-off run |
+| Cells at synthesis | about 50,000 (estimate), sign-off ceiling 150,000 | 131,103 (13,787 flops) | closure G |
+| Cells in the final layout | | 134,850 (18,952.3 µm², no fill) | closure G, sign-off run |
+| Die area | 44,560 to 44,600 µm² (outline frozen) | 44,582.1 µm² (core 244.728 × 174.690 µm) | closure G, sign-off run |
+| Starting utilization | 53% | 52.86% (core 244.728 × 174.690 µm) | closure G, `check_cells` |
+| Final utilization | | 57.86% | closure G, sign-off run |
+| Scan chains | 10, none ending on a synchronizer | 10 (8 × 1,670 or 1,671 on clk_core, 203, 189), shift simulation passes on the final netlist | closure G, `scan-sim` |
+| clk_core insertion | at most 350 ps | 344.7 ps latest sink at SS | closure G, `check_clocks` |
+| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS (171.4 to 221.8 at FF) | closure G, `check_clocks` |
+| Skew outside the schedule | at most 80 ps | 36.9 ps at SS, 41.8 at FF | closure G, `check_clocks` |
+| Scheduled offsets | within 20 ps of intent at SS, at most 120 ps | spectrum -62.2, weight -54.7, FIFO write -37.5 against -60, -60, -40 (FF -34.1, -27.2, -26.9) | closure G, `check_clocks` |
+| Hold buffers | under 10% of cell area | 1.61% | closure G, `check_cells` |
+| SLVT share | at most 28% of cells | 2.46% of cells | closure G, `check_cells` |
+| Global-route overflow | 0 | 0 | closure G |
+| Detailed-route violations | 0 | 0 | closure G, sign-off run |
+| Setup, both modes | met at every corner | +24.6 ps at SS in `func` (worst) | closure G, sign-off run |
+| Hold, both modes | met at every corner | +5.0 ps at FF (worst) | closure G, sign-off run |
+| Power | | 187.3 mW (121.5 mW in the macros' Liberty, estimate) | closure G, sign-off run |
+| Static IR drop | 3% a rail | 2.05% (14.3 mV, estimate) | closure G, sign-off run |
+| DRC, LVS | clean | 0 judged markers on the deck's sampled windows; LVS traced clean | closure G, sign-off run |
+| Clock pin slew at TT | at most 60 ps | 31.3 ps worst, 0 of 13,787 pins over | closure G, sign-off run |
+| Equivalence to the RTL | every register proved | sign-off `rtl` passes 7 of 7 items with every register paired; 43,916 of 43,933 compare points proved, 17 resting on 20,000 random cycles (the check's note), 10 of those (`u_phase.acc_re[0..4]`, `acc_im[0..4]`) proved by `check-phase-equiv` | closure G, sign-off run and `check-phase-equiv` |
+| Port buffers | every port | 214 data ports, each on one buffer at its pin | closure G, sign-off run |
 
 ## What is closed and what is open
 
@@ -77,14 +70,24 @@ Closed:
   (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`).
 - RTL of every unit, frozen at `3647113` and changed since only as the
-  freeze record lists: the reset synchronizer's `released` flop (`503cbbf`)
-  and the stacked weight banks of the lane range (`28d96f1`). The bit-true
+  freeze record lists: the reset synchronizer's `released` flop (`503cbbf`),
+  the stacked weight banks of the lane range (`28d96f1`) and the packed
+  register arrays (`e10f11d`, `a7e3e64`). The bit-true
   reference model, the self-checking testbench (12 runs, all passing, with
   resets that fall after power-up, late reset release and clock drift),
   coverage, the mutant bars, the four-state Icarus check, and the bench on
   the synthesized and final netlists (`gatesim`). The bench also passes at
   3, 5 and 6 lanes (`make lanes`).
-- Synthesis that keeps every register array's element names.
+- Synthesis that names every register after its RTL register, and RTL
+  that declares its register arrays packed, so that both name an array's
+  register by the same flattened bit (`pilot_word` aside, see Known
+  weaknesses).
+- `rtl` (sign-off): every register paired and the check passed, on run G's
+  final netlist (and on run F's, which is the same) and, in probes with
+  the five arrays that held its misses packed, on run F's placement and
+  global-route databases (`runs/closure_g/rtl_probe`). Runs E and F had
+  left 12 registers of `u_phase` open under a pending row that called it a
+  limit of the command; that reading was incomplete, and the row is gone.
 - Constraints for `func` and `shift` with every crossing bounded.
 - The flow from synthesis to GDS, each stage a Tcl script that saves its
   database: floorplan at the frozen outline, macros on the M4 track grid and
@@ -101,37 +104,25 @@ Closed:
 - The project's own checks, each shown to fail on a bad input: the floorplan
   and scan check (CI), the scan shift simulation, the clock script
   (insertion, port registers, skew, schedule), the cell script (hold
-  buffers, SLVT, utilization) and the phase-register proof (CI), the
-  stand-in for the open `rtl` item.
-- One clean `make signoff` in one piece (closure run F, at `6565447`):
-  synthesis to GDS, the views, the whole sign-off run with `--record` and
-  every project check, all passing but `rtl`. It rebuilt run E's layout
-  byte for byte, so the flow repeats at eight threads.
+  buffers, SLVT, utilization) and the phase-register proof (CI), which
+  stood in for `rtl` while it was open and proves the ten accumulator
+  points that the check rests on random cycles.
+- One clean `make signoff` in one piece (closure run G, at `a7e3e64`):
+  synthesis to GDS, the views, the whole sign-off run with `--record`
+  (`SIGNOFF PASS`) and every project check. It rebuilt runs E and F's
+  layout byte for byte, so the flow repeats at eight threads.
+- `signoff run --release` on run G's build passed.
+- Release 1.0 (the commit is named at the top), cut from run G's layout.
+  The earlier cuts built run A's layout (`77374b9`, clock pin slew at TT
+  and the port-register window open) and run F's (`d440c5e`, `rtl` open).
 
 Open:
-- `rtl` (sign-off), pending with a reason that starts with `tool:`. On run
-  F's final netlist the check pairs no register with `u_phase.total_re[21]`
-  (which synthesis merged into `total_re[20]`, its equal by sign extension)
-  or `pair_re[1][18]`, and leaves the 12 registers that read them
-  (`acc_re[21]` to `[29]`, `total_re[18]` to `[20]`) unproved. The same
-  netlist is proved equal, flip-flop by flip-flop, to run A's final
-  netlist, on which the same check proved every register, and on run E's
-  build the check's verdict changes from stage to stage: every register
-  proved on the floorplan database, 30 registers of `u_train` left after
-  placement, the tree and repair, and the 12 of `u_phase` from global
-  routing on (`runs/closure.rst`, Run F; `runs/closure_e/rtl_probe`). The
-  stand-in `make check-phase-equiv` proves the 12 and every register they
-  read equal to the RTL on the synthesized netlist, and the sign-off's
-  `equiv` check, which passes, carries that netlist to the layout. Not
-  proved by the stand-in: anything outside those 344 register bits, which
-  the check itself proves.
-- `signoff run --release` on run F's build ran to its end and failed
-  `rtl` alone (29 checks passed), since the release bars take no open item.
-- Release 1.0 is cut from run F's layout without `SIGNOFF PASS`, for the
-  `rtl` item alone (the commit is named at the top). The earlier cut,
-  `77374b9`, built run A's layout, whose sign-off left the clock pin slew at
-  TT open (62.7 ps on 6 of 13,787 pins against 60) and whose port-register
-  window was missed by 15 scan-chain flops.
+- No sign-off item: `signoff/pending` is empty. What the checks leave out
+  or rest on estimates is listed under Known weaknesses.
+- 7 of the `rtl` check's 43,933 compare points (`u_phase.phi_kept[0]`,
+  `rot_phase[0]`, `theta_kept[0]`, three of `u_phase.u_sincos`,
+  `u_regs.held_phase[0]`) rest on its 20,000 random cycles and are proved
+  by no check (`runs/closure_g/rtl_undecided.txt`).
 
 ## Using it
 
@@ -153,7 +144,7 @@ link to a folder elsewhere.
 | `make signoff` | Everything to GDS and the views, then the whole sign-off run with `--record`, the floorplan check, the scan shift simulation, the clock and cell scripts and the phase-register proof, each with its bad-input case (about three hours) |
 | `make check-floorplan` | The floorplan and scan-chain check on the placed database (CI) |
 | `make scan-sim`, `check-clocks`, `check-cells` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
-| `make check-phase-equiv` | The stand-in for the pending `rtl` item: `u_phase`'s adder tree and accumulator, RTL against the synthesized netlist, proved by induction; `check-phase-equiv-bad` must see it fail (CI) |
+| `make check-phase-equiv` | `u_phase`'s adder tree and accumulator, RTL against the synthesized netlist, proved by induction; `check-phase-equiv-bad` must see it fail (CI) |
 | `make lanes` | The bench at 3, 5 and 6 lanes against the model (outside CI) |
 | `make congestion` | The routing demand map of the global route |
 | `make early` | `signoff run --early` on the placed database |
@@ -191,27 +182,33 @@ time the block.
 - The lane counts 3, 5 and 6 pass the bench against the model (`make
   lanes`), but are neither synthesized nor timed. At three lanes every bank
   stacks two macros, which adds a select to the spectrum and weight reads.
-- The sign-off's `rtl` check pairs registers that synthesis merged or
-  renamed in a way that changes with layout edits no register depends on
-  (buffers, sizes, pin swaps), so a layout can pass or fail it with the same
-  register functions. The project's stand-in covers only `u_phase`'s adder
-  tree and accumulator (344 bits), against the synthesized netlist, by
-  induction from equal start states as the check does; `u_phase`'s other
-  units are cut at their boundaries and their outputs left free.
+- The sign-off's `rtl` check paired the registers of unpacked arrays, which
+  synthesis names by flattened bit, in a way that changed with edits no
+  register depends on (layout buffers and sizes in runs E and F, an RTL edit
+  in another unit in a probe). The RTL's register arrays are now packed, but
+  `ce_phase`'s `pilot_word` stays unpacked, since the four-state Icarus run
+  cannot elaborate its reset clear on a packed array; it paired in every
+  run and probe so far, but a layout change could bring the miss back
+  there, and any new unpacked register array could too.
+- The phase-register proof (`check-phase-equiv`) covers only `u_phase`'s
+  adder tree and accumulator (344 bits), against the synthesized netlist,
+  by induction from equal start states as the sign-off's check does;
+  `u_phase`'s other units are cut at their boundaries and their outputs
+  left free.
 - Yosys merges equal registers even under `keep`, so duplicated flops meant
   to split a fanout only stay apart when their inputs differ.
 - The derates spread one port register's early and late arrivals at SS over
   about 45 ps, so a port part's arrivals span 44 to 50 ps of the 70 ps
-  window; in runs E and F the margins are 8.4 ps at the early end and 8.8 ps at
+  window; in runs E to G the margins are 8.4 ps at the early end and 8.8 ps at
   the late one.
 - On placement parasitics a flavour change drops the estimate of the cell's
   nets until the next estimate, so the tree stage no longer trims by
   flavour, the repair stage moves the clock groups by whole buffers from one
   reading in a session of its own, and only the ECO stage trims by flavour,
   on extracted parasitics. Single macro columns stay up to 5.8 ps off their
-  offset after that trim (runs E and F).
+  offset after that trim (runs E to G).
 - The ECO stage's recovery from DRT-1231 runs the whole stage again in a new
-  session, about 20 minutes more; it was needed in runs E and F, on the same
+  session, about 20 minutes more; it was needed in runs E to G, on the same
   flop.
 - The routing demand map counts global-route guides against tracks, so its
   percentages are a proxy while the router reports no overflow.
