@@ -20,7 +20,7 @@ ended `SIGNOFF PASS` (29 checks passed; `frozen`, `antenna`, `levels`,
 passed, and `signoff run --release` on the same build passed. The `rtl`
 item that runs E and F left open is closed in the RTL: register arrays are
 declared packed, so that the check pairs every register by name. Run G's
-layout is run F's, byte for byte. Release 1.0 is the commit "Release 1.0: closure run G",
+layout is run F's, byte for byte. Release 1.0 is commit `f4ff724`,
 which records run G. The figures below come from run G's build at
 `a7e3e64`; later commits change no flow, RTL or constraint file but the
 skew schedule table's header, which names the run.
