@@ -41,10 +41,12 @@ all: place
 # Content stamps
 # A stage is redone when the content of one of its inputs changes, not its date. Each
 # stamp holds its inputs' hashes and settings, and is rewritten only when they differ.
+# The scratch file has a name of its own, since the two releases' sign-off runs check the
+# same stamps at once.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo '$(2)'; } > $$scratch; \
+	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 endef
 
 define timed
@@ -300,24 +302,52 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Full sign-off
-# Rebuilds everything to GDS and the hand-off views, runs the sign-off command and records its
-# figures, then the project's own scripts with their bad-input cases. The clock script writes
-# the achieved offsets into the skew schedule table. Every part runs even when one fails,
-# and the target fails if any did.
+# Rebuilds release 1.0 to GDS and its hand-off views, then signs it off while release 1.1's
+# ECO is built on its final layout and signed off in turn (eco/eco.mk). Each release runs the
+# sign-off command and records its figures, then the project's own scripts with their
+# bad-input cases; the clock script writes the achieved offsets into each release's skew
+# schedule table. Every part runs even when another fails, and the target fails if any did.
 OWN_CHECKS := check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
   check-cells check-cells-bad check-phase-equiv check-phase-equiv-bad
+LOGS := $(BUILD)/logs
 
+.PHONY: signoff-1.0 signoff-1.1
 signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-1.0 > $(LOGS)/signoff-1.0.log 2>&1 & release_1_0=$$!; \
+	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
+	wait $$release_1_0 || failed="$$failed 1.0"; \
+	cat $(LOGS)/signoff-1.0.log; \
+	if [ -n "$$failed" ]; then echo "Failed releases:$$failed"; exit 1; fi; \
+	echo "Releases 1.0 and 1.1: sign-off and the project's own checks passed"
+
+signoff-1.0: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
 	@failed=""; \
 	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check UPDATE_SCHEDULE=1 || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and the project's own checks passed"
+	if [ -n "$$failed" ]; then echo "Failed on 1.0:$$failed"; exit 1; fi; \
+	echo "1.0: sign-off and the project's own checks passed"
+
+signoff-1.1: $(PNR)/11_final.odb
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	if $(MAKE) --no-print-directory eco-src eco-synth eco-layout eco-views; then \
+	  $(MAKE) --no-print-directory eco-checks > $(LOGS)/eco-checks.log 2>&1 & checks=$$!; \
+	  signoff run $(ECO_CONFIG) --record || failed="$$failed signoff"; \
+	  wait $$checks || failed="$$failed checks"; \
+	  cat $(LOGS)/eco-checks.log; \
+	else \
+	  failed="$$failed build"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "Failed on 1.1:$$failed"; exit 1; fi; \
+	echo "1.1: sign-off and the project's own checks passed"
 
 ci:
 	.ci/run
 
 include flow/views.mk
 include flow/lanes.mk
+include eco/eco.mk

@@ -26,7 +26,8 @@ Port           Dir   Width    Clock      Function
 ``in_first``   in    1        clk_core   Beat 0 of a block
 ``in_train``   in    1        clk_core   With ``in_first``: the block is a training block
 ``out_valid``  out   1        clk_dec    Beat sent this cycle
-``out_data``   out   80       clk_dec    Four soft symbols, symbol s in [20s+19:20s] as {Q, I}
+``out_data``   out   80       clk_dec    Four soft symbols, symbol s in [20s+19:20s] as {Q, I};
+                                         from 1.1 never -512 in a sent beat
 ``out_first``  out   1        clk_dec    Beat 0 of a block
 ``out_last``   out   1        clk_dec    Beat 239 of a block
 ``out_credit`` in    1        clk_dec    One credit returned for each cycle high
@@ -83,6 +84,14 @@ block, ``out_first`` on beat 0 and ``out_last`` on beat 239. Beat j holds the
 soft symbols of subcarriers 4j to 4j+3. The flags belong to a sent beat, so
 both are low in every cycle without ``out_valid``, except in the cycle in
 which ``rst_dec_n`` falls.
+
+Each component of a sent beat is the lane's z, a 10-bit two's complement
+value, with one change at release 1.1: a component that would be -512 is
+sent as -511, because the decoder reads -512 as an erasure mark (see the
+plan, section Erasure mark). So from 1.1 a sent component lies between -511
+and +511, and -512 and -511 in the lane both go out as -511. Release 1.0 sends
+-512 unchanged. ``out_data`` has no reset and holds its power-up value until
+the first beat, and it holds the last beat's value while ``out_valid`` is low.
 
 ============================================ =========================================
 Event                                        Credit count

@@ -363,6 +363,24 @@ while the count is 16 is ignored. ``out_first`` marks beat 0 of a block and
 ``out_last`` beat 239. An ``out_first`` before an ``out_last`` tells the
 decoder that the earlier block was cut by a reset and must be dropped.
 
+Erasure mark (changed at release 1.1)
+-------------------------------------
+
+The decoder's soft demapper reads a component of -512 as an erasure mark.
+From release 1.1, every component of a sent beat (I or Q of any of the four
+symbols) that would be -512 goes out as -511, whether the lane saturated
+there or not. A unit channel and a full-scale negative sample give -512
+without saturation, so the substitution cannot be folded into ``sat_10``.
+It is made on the way into the east port's data registers, after the FIFO.
+The FIFO therefore stores the lane's z as before, and the slicer, the error,
+the tracker's products and the LMS update all use z as defined in section
+Equalizer lanes. The rule is stated for sent beats only, because
+``out_data`` has no reset and holds its power-up value until the first beat.
+
+Release 1.0 sends -512 unchanged. Release 1.1 is built as an ECO on 1.0's
+routed layout, and its RTL and bench change is kept as a patch beside the
+frozen sources (section Freeze record).
+
 Clocks and resets
 =================
 
@@ -502,7 +520,8 @@ Unit            Clock   Function
                         slice, products, LMS update, soft symbols
 ``ce_outfifo``  both    Two-clock FIFO on two macros, ordered reset, width
                         converter
-``ce_east``     dec     Credit counter and output registers
+``ce_east``     dec     Credit counter and output registers, erasure mark
+                        (from 1.1)
 ``ce_regs``     pclk    APB slave, configuration crossing, status snapshot
 =============== ======= =========================================================
 
@@ -661,6 +680,86 @@ Static IR           3% of 0.7 V at the typical corner                           
 
 Figures that rest on the macros' Liberty are estimates, because the kit ships
 a typical-only abstract view of them.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the erasure mark (section Erasure mark) to release 1.0's
+routed layout, and gives the chip more hold margin. We keep 1.0's RTL,
+constraints, flow scripts, views and skew schedule table as released, so
+that 1.0's database still rebuilds byte for byte. The RTL and bench change
+is ``eco/soft_symbol_rtl.patch`` and ``eco/soft_symbol_bench.patch``, which
+make applies to a copy in ``build/eco/src``. That copy is synthesized only
+for the equivalence check. The layout is changed by one scripted stage,
+``eco/soft_symbol.tcl``, on 1.0's ``11_final.odb``, and ``eco/final.tcl``
+puts the fill back and extracts.
+
+Logic
+-----
+
+In 1.0's netlist each component's lowest data register
+(``u_east/out_data[10k]``, k = 0 to 7) loads FIFO bit ``rd_data[10k]``
+through the port's enable mux, an AND3 and an AO21 ahead of the scan flop.
+The ECO cuts the AND3's data input from the FIFO bit and feeds it from four
+new cells:
+
+=========================== ============ =================================
+Cell                        Kind         Function
+=========================== ============ =================================
+``soft_symbol_k_low``       OR4x1        bits 1 to 4 of the component
+``soft_symbol_k_high``      OR4x1        bits 5 to 8
+``soft_symbol_k_clear``     NOR2x1       bits 1 to 8 all zero
+``soft_symbol_k_bit0``      AO21x1       bit 0, or bit 9 with bits 1 to 8 zero
+=========================== ============ =================================
+
+So the register takes 1 in bit 0 exactly when the component is -512
+(``10'h200``) and the FIFO bit otherwise, and the other nine bits are
+untouched. The 32 cells are all RVT. Each component's four start on its
+register's site and are legalized into the nearest free sites, which lie in
+the east port's register columns by the east edge. Every register keeps its
+name, and the scan chain through ``out_data`` is unchanged, since only the
+functional data input's cone changes.
+
+The new cone lies between the width converter's output registers
+(``u_outfifo/u_width_conv/out_data``) and the port registers, both on
+``clk_dec``. At its 1.333 ns period these paths had close to a nanosecond of
+setup slack at SS in 1.0, so three more cells ahead of the enable mux cost
+nothing that matters, and on the hold side they only add delay.
+
+Hold margin
+-----------
+
+Release 1.0 held by 5.0 ps at FF. A chip timed flat reads hold inside a
+block a few picoseconds worse than the block's own run, so the ECO repairs
+hold to a margin whatever the slack is, at SS and FF together with
+``scan_en`` free, so that the shift paths are repaired too. The margin is
+14 ps on the estimate, 4 ps above the 10 ps asked of the layout, to allow
+for the difference between the estimate (1.0's extracted parasitics, with
+the changed nets estimated) and the routed wires. 1.0's final reading agreed
+with the sign-off's to 0.02 ps, so the final extraction is judged directly
+against the goal of 10 ps on the sign-off's ``hold_slack_ns``.
+
+Placement and routing
+---------------------
+
+Fill is taken out, and every cell of 1.0 whose master is unchanged is
+locked while the new cells are legalized, so that no cell of 1.0 moves.
+Every net on a new cell loses its wires and is routed again, globally and
+then in detail, and every other wire stays. The clock tree is not touched,
+and 1.0's clock trim is not run. Fill goes back in after routing. The
+sign-off configuration ``signoff/kittery_ce_1_1.toml`` compares the result
+with 1.0's final database: ports, pins, pin order, outline, clock tree and
+the placement of every cell of 1.0 must be unchanged.
+
+Hand-off views
+--------------
+
+1.0's Liberty models give each output's clock-to-output table as the latest
+path, also for hold, which is optimistic for hold at the chip. 1.1's models
+give the earliest path where hold is checked and the latest where setup is
+(``eco/views.tcl``). They are committed under ``views/1.1``, and 1.1 has its
+own skew schedule table, ``constraints/skew_schedule_1_1.csv``, with 1.0's
+groups and intended offsets and the offsets achieved on 1.1's layout.
 
 Freeze record
 =============
