@@ -302,46 +302,55 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Full sign-off
-# Rebuilds release 1.0 to GDS and its hand-off views, then signs it off while release 1.1's
-# ECO is built on its final layout and signed off in turn (eco/eco.mk). Each release runs the
-# sign-off command and records its figures, then the project's own scripts with their
-# bad-input cases; the clock script writes the achieved offsets into each release's skew
-# schedule table. Every part runs even when another fails, and the target fails if any did.
+# Rebuilds release 1.0 to GDS and its hand-off views, then builds release 1.1's ECO on 1.0's
+# final layout (eco/eco.mk), and signs off both. Each release gets the sign-off command with
+# --record and the project's own scripts with their bad-input cases, and the clock script
+# writes the achieved offsets into each release's skew schedule table. The work runs in
+# three rounds, so that neither sign-off run shares the machine with the ECO's detailed
+# routing (22 GB): 1.1's build beside 1.0's own checks, 1.0's sign-off run beside 1.1's own
+# checks, then 1.1's sign-off run. Every part runs even when another fails, and the target
+# fails if any did.
 OWN_CHECKS := check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
   check-cells check-cells-bad check-phase-equiv check-phase-equiv-bad
 LOGS := $(BUILD)/logs
 
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: own-checks signoff-1.0 signoff-1.1
 signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-1.0 > $(LOGS)/signoff-1.0.log 2>&1 & release_1_0=$$!; \
-	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
-	wait $$release_1_0 || failed="$$failed 1.0"; \
-	cat $(LOGS)/signoff-1.0.log; \
-	if [ -n "$$failed" ]; then echo "Failed releases:$$failed"; exit 1; fi; \
+	$(MAKE) --no-print-directory own-checks > $(LOGS)/own-checks-1.0.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -j2 eco-build || failed="$$failed 1.1:build"; \
+	wait $$checks || failed="$$failed 1.0:checks"; \
+	cat $(LOGS)/own-checks-1.0.log; \
+	$(MAKE) --no-print-directory eco-checks > $(LOGS)/own-checks-1.1.log 2>&1 & checks=$$!; \
+	signoff run $(CONFIG) --record || failed="$$failed 1.0:signoff"; \
+	wait $$checks || failed="$$failed 1.1:checks"; \
+	cat $(LOGS)/own-checks-1.1.log; \
+	signoff run $(ECO_CONFIG) --record || failed="$$failed 1.1:signoff"; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
 	echo "Releases 1.0 and 1.1: sign-off and the project's own checks passed"
 
-signoff-1.0: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
+own-checks:
 	@failed=""; \
-	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check UPDATE_SCHEDULE=1 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed on 1.0:$$failed"; exit 1; fi; \
+	echo "1.0: the project's own checks passed"
+
+# Each release alone
+signoff-1.0: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
+	@failed=""; \
+	signoff run $(CONFIG) --record || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "Failed on 1.0:$$failed"; exit 1; fi; \
 	echo "1.0: sign-off and the project's own checks passed"
 
 signoff-1.1: $(PNR)/11_final.odb
-	@mkdir -p $(LOGS)
 	@failed=""; \
-	if $(MAKE) --no-print-directory eco-src eco-synth eco-layout eco-views; then \
-	  $(MAKE) --no-print-directory eco-checks > $(LOGS)/eco-checks.log 2>&1 & checks=$$!; \
-	  signoff run $(ECO_CONFIG) --record || failed="$$failed signoff"; \
-	  wait $$checks || failed="$$failed checks"; \
-	  cat $(LOGS)/eco-checks.log; \
-	else \
-	  failed="$$failed build"; \
-	fi; \
+	$(MAKE) --no-print-directory -j2 eco-build || failed="$$failed build"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
+	signoff run $(ECO_CONFIG) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "Failed on 1.1:$$failed"; exit 1; fi; \
 	echo "1.1: sign-off and the project's own checks passed"
 

@@ -136,3 +136,76 @@ Rows 12 to 14 came from a second reading of the plan.
        ``out_last`` means the earlier block was cut.
      - ``reset_core`` and ``reset_dec``: the scoreboard drops a cut block
        on ``out_first`` alone.
+
+Release 1.1 ECO
+===============
+
+The plan's section Release 1.1 ECO, its scripts and a development run of the
+stage (ECO run 1, ``runs/eco-1.rst``) were reviewed the same way before the
+release run, by working concrete cases through them: each component and sign,
+-512 in the first and last beat, a dec reset in mid-block, scan through the
+changed cone, the new cone's timing between the width converter and the port
+registers, and hold at FF on the new nets. The cases that came out right are
+listed in the run record. These are the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A stage run that met DRT-1231 started the next run from inside its
+       own session and waited for it with its 21 GB database loaded. With a
+       second retry, two such sessions held 43 GB, and the kernel killed
+       one (out of memory), so make failed while an orphaned third run
+       went on to write the database.
+     - High
+     - The stage ends with status 3 after listing the pin's cell, and make
+       starts each new run after the last one has ended. make removes the
+       stage's database before the first run.
+     - ECO run 2, a make run of the stage (``runs/eco-2.rst``).
+   * - 16
+     - ECO run 1 needed all three runs that the stage allowed (DRT-1231 on
+       the ``SE`` pins of ``u_train/g_sub[1].est_i[38]`` and
+       ``u_phase/theta_kept[5]``), so one more such pin would have failed
+       the release.
+     - Medium
+     - Five runs are allowed. The router's cause is not removed: each run
+       lists its pins, and the run records count them.
+     - ECO run 2, its list of cleared cells and its count of runs.
+   * - 17
+     - The 14 ps margin was not built as the plan said. The nets that the
+       ECO made had no parasitics during repair (EST-0027), and an endpoint
+       that the repair never touched (``u_phase/pilot_word[626]`` scan
+       input) lost 8.3 ps, twice the allowance, when a neighbouring net was
+       rerouted. The result held 11.2 ps only because no endpoint between 14
+       and 18 ps lost as much.
+     - Medium
+     - Every net is estimated from placement before 1.0's SPEF is read, so
+       the new nets carry estimates. The final stage reports hold at each
+       corner from the extracted layout, which agreed with the sign-off's
+       figure to 0.01 ps, and the goal on ``hold_slack_ns`` gates the
+       release. The coupling drift is not predicted, and the plan says so.
+     - ``13_final.rpt`` against the sign-off's ``hold_slack_ns`` in ECO runs
+       1 and 2.
+   * - 18
+     - "Every other wire stays" and "the clock tree is not touched" were
+       false: 67 nets with no pin on a new cell were rerouted, six of them
+       clock nets, and clock arrivals moved by -0.4 to +2.0 ps. The frozen
+       check's ``clock_tree`` compares cells, places and sinks, so it cannot
+       see this.
+     - Medium
+     - The plan states what is rerouted. The clock targets (insertion, port
+       registers, skew, schedule) are measured again on 1.1's layout.
+     - ``check-clocks`` on 1.1's layout in ``make eco-checks``.
+   * - 19
+     - Nothing ran 1.1 at 3, 5 or 6 lanes: ``make lanes`` reads 1.0's
+       ``design.json``.
+     - Medium
+     - ``make eco-lanes`` runs the patched copy's bench at 3, 5 and 6 lanes.
+     - ``eco-lanes`` in ECO run 2.
+

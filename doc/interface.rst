@@ -91,7 +91,7 @@ sent as -511, because the decoder reads -512 as an erasure mark (see the
 plan, section Erasure mark). So from 1.1 a sent component lies between -511
 and +511, and -512 and -511 in the lane both go out as -511. Release 1.0 sends
 -512 unchanged. ``out_data`` has no reset and holds its power-up value until
-the first beat, and it holds the last beat's value while ``out_valid`` is low.
+the first beat, so the rule covers sent beats only.
 
 ============================================ =========================================
 Event                                        Credit count

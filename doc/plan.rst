@@ -369,8 +369,9 @@ Erasure mark (changed at release 1.1)
 The decoder's soft demapper reads a component of -512 as an erasure mark.
 From release 1.1, every component of a sent beat (I or Q of any of the four
 symbols) that would be -512 goes out as -511, whether the lane saturated
-there or not. A unit channel and a full-scale negative sample give -512
-without saturation, so the substitution cannot be folded into ``sat_10``.
+there or not. A unit channel trained with a noise variance near 0 and a
+full-scale negative sample give -512 without saturation, so the substitution
+cannot be folded into ``sat_10``.
 It is made on the way into the east port's data registers, after the FIFO.
 The FIFO therefore stores the lane's z as before, and the slicer, the error,
 the tracker's products and the LMS update all use z as defined in section
@@ -734,10 +735,14 @@ block a few picoseconds worse than the block's own run, so the ECO repairs
 hold to a margin whatever the slack is, at SS and FF together with
 ``scan_en`` free, so that the shift paths are repaired too. The margin is
 14 ps on the estimate, 4 ps above the 10 ps asked of the layout, to allow
-for the difference between the estimate (1.0's extracted parasitics, with
-the changed nets estimated) and the routed wires. 1.0's final reading agreed
-with the sign-off's to 0.02 ps, so the final extraction is judged directly
-against the goal of 10 ps on the sign-off's ``hold_slack_ns``.
+for the difference between the estimate and the routed wires. The estimate
+is 1.0's extracted parasitics, with the nets that the ECO makes or changes
+estimated from placement. It cannot see the coupling that rerouted wires
+take from their untouched neighbours: in ECO run 1 one endpoint that the
+repair never touched lost 8.3 ps that way, and the worst hold came out at
+11.2 ps. 1.0's final reading agreed with the sign-off's to 0.02 ps, so the
+final stage's extracted reading is judged directly against the goal of
+10 ps on the sign-off's ``hold_slack_ns``.
 
 Placement and routing
 ---------------------
@@ -745,8 +750,15 @@ Placement and routing
 Fill is taken out, and every cell of 1.0 whose master is unchanged is
 locked while the new cells are legalized, so that no cell of 1.0 moves.
 Every net on a new cell loses its wires and is routed again, globally and
-then in detail, and every other wire stays. The clock tree is not touched,
-and 1.0's clock trim is not run. Fill goes back in after routing. The
+then in detail. The detailed router also rips up and reroutes stretches of
+neighbouring nets where it clears violations, clock nets among them: in ECO
+run 1, 67 nets with no pin on a new cell, six of them clock nets, which
+moved clock arrivals by -0.4 to +2.0 ps. No clock cell or sink changes, and
+1.0's clock trim is not run, so the clock targets are measured again on
+1.1's layout rather than carried over. When the router stops with DRT-1231
+(a pin without an access point, on a cell that the ECO did not touch), the
+stage runs again in a new session with every net of that cell routed again
+too, five runs at most. Fill goes back in after routing. The
 sign-off configuration ``signoff/kittery_ce_1_1.toml`` compares the result
 with 1.0's final database: ports, pins, pin order, outline, clock tree and
 the placement of every cell of 1.0 must be unchanged.

@@ -13,17 +13,20 @@ ECO_PATCHES := eco/soft_symbol_rtl.patch eco/soft_symbol_bench.patch
 ECO_SCHEDULE := constraints/skew_schedule_1_1.csv
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 
-.PHONY: eco-src eco-synth eco-layout eco-bench eco-xcheck eco-signoff eco-checks eco-schedule-intent \
+.PHONY: eco-src eco-synth eco-layout eco-bench eco-xcheck eco-lanes eco-build eco-checks eco-schedule-intent \
   eco-schedule-intent-bad eco-phase-equiv eco-phase-equiv-bad
 
 # Patched copy
 $(STAMPS)/eco_src: FORCE
-	$(call stamp,design.json eco/patched_design.py $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv),)
+	$(call stamp,design.json eco/patched_design.py $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv models/*.v) \
+	  scripts/lanes_bench.tcl,)
 
 $(ECO)/design.json: $(STAMPS)/eco_src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/scripts
+	cp -r rtl tb models design.json $(ECO_SRC)/
+	cp scripts/lanes_bench.tcl $(ECO_SRC)/scripts/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	python3 eco/patched_design.py design.json $(ECO_SRC) $@
 
@@ -34,6 +37,16 @@ eco-bench: $(ECO)/design.json
 
 eco-xcheck: $(ECO)/design.json
 	tests/xcheck/run.sh $(abspath $(ECO_SRC))/rtl
+
+# The bench of the patched copy at the other accepted lane counts, as make lanes runs 1.0's,
+# outside CI and the sign-off's runs
+eco-lanes: $(ECO)/design.json
+	@failed=""; \
+	for lanes in $(LANE_COUNTS); do \
+	  tclsh $(ECO_SRC)/scripts/lanes_bench.tcl $$lanes $(abspath $(ECO))/lanes/lanes_$$lanes || failed="$$failed $$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "1.1 bench failed at lane counts:$$failed"; exit 1; fi; \
+	echo "1.1 bench passed at $(LANE_COUNTS) lanes"
 
 # Synthesis of the patched copy
 ECO_ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -C $(FLOW_HOME) \
@@ -58,11 +71,11 @@ $(STAMPS)/eco_final: $(ECO_PNR)/12_soft_symbol.odb FORCE
 	$(call stamp,flow/common.tcl eco/final.tcl $(ECO_PNR)/12_soft_symbol.odb $(SDC),$(NUM_CORES))
 
 # A run that ends with status 3 has listed a pin without access (see the script), and the
-# stage runs again, three times at most.
+# stage runs again, five times in all at most.
 $(ECO_PNR)/12_soft_symbol.odb: $(STAMPS)/eco_soft_symbol
 	@mkdir -p $(ECO_PNR)
 	rm -f $@
-	$(call timed,eco_soft_symbol,for attempt in 1 2 3; do \
+	$(call timed,eco_soft_symbol,for attempt in 1 2 3 4 5; do \
 	  status=0; env ECO_ATTEMPT=$$attempt $(OPENROAD) eco/soft_symbol.tcl > $(ECO_PNR)/12_soft_symbol_run$$attempt.log 2>&1 \
 	    || status=$$?; \
 	  [ $$status = 3 ] || break; \
@@ -96,11 +109,13 @@ eco-layout: $(ECO_PNR)/13_final.gds $(ECO_PNR)/13_final_gds.png
 
 # Project checks on the layout of 1.1
 # The same scripts as 1.0's, on the ECO's database, netlist and parasitics, each writing into
-# the ECO's folder. The clock script fills the achieved columns of 1.1's own schedule table.
+# the ECO's folder. The clock script fills the achieved columns of 1.1's own schedule table,
+# whose header names the run (make eco-checks ECO_RUN="...").
+ECO_RUN ?= an unnamed run
 ECO_CHECK_VARS := FINAL_DB=$(ECO_PNR)/13_final.odb SPEF_SS=$(ECO_PNR)/13_final.spef SPEF_FF=$(ECO_PNR)/13_final.spef \
   CHECKS=$(ECO_CHECKS) SKEW_SCHEDULE=$(ECO_SCHEDULE) SCHEDULE_REPORT=$(ECO)/reports/skew_schedule.csv \
   SINK_REPORT=$(ECO)/reports/clock_sinks.csv SCHEDULE_COMMAND="make eco-checks" \
-  SCHEDULE_LAYOUT="the routed layout of the 1.1 ECO (eco/soft_symbol.tcl on 1.0 at f4ff724)" \
+  SCHEDULE_LAYOUT="the routed layout of $(ECO_RUN), eco/soft_symbol.tcl on release 1.0's final database," \
   SCAN_DB=$(ECO_PNR)/13_final.odb SCAN_NETLIST=$(ECO_PNR)/13_final.v SCAN_SIM=$(ECO)/scan_sim
 ECO_OWN_CHECKS := check-clocks check-clocks-bad check-cells check-cells-bad scan-sim scan-sim-bad
 ECO_CHECKS_HERE := eco-xcheck eco-phase-equiv eco-phase-equiv-bad eco-schedule-intent eco-schedule-intent-bad \
@@ -138,8 +153,8 @@ eco-schedule-intent-bad:
 	grep -q '^> spectrum_clk,.*,-55$$' $(ECO_CHECKS)/moved_intent.log
 	@echo "the schedule comparison failed on the moved intended offset, as it must"
 
-eco-signoff: $(ECO)/design.json $(ECO_SYNTH)/kittery_ce.v eco-layout eco-views
-	signoff run $(ECO_CONFIG) --record
+# Everything that 1.1's sign-off run reads
+eco-build: $(ECO)/design.json $(ECO_SYNTH)/kittery_ce.v eco-layout eco-views
 
 eco-checks: $(ECO)/design.json $(ECO_SYNTH)/kittery_ce.v eco-layout
 	@failed=""; \

@@ -57,3 +57,13 @@ report_checks -through $cone -path_delay max -corner ss -group_path_count 8 -end
   -fields {slew cap fanout} -digits 1 > $cone_report
 report_checks -through $cone -path_delay min -corner ff -group_path_count 8 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 >> $cone_report
+set table [open $eco_dir/13_final.new_cone.txt w]
+puts $table "Paths through the erasure-mark cells, slack in ps: setup at SS, then hold at FF"
+foreach {side corner} {max ss min ff} {
+  foreach path [find_timing_paths -through $cone -path_delay $side -corner $corner -group_path_count 8 \
+      -endpoint_path_count 1] {
+    puts $table [format "%-5s %8.1f  %s -> %s" [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $table

@@ -15,8 +15,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 routing_resources
 
 # Parasitics of the released layout
-# The final SPEF holds every routed net. Nets that the ECO changes lose theirs, and the
-# resizer estimates them from the incremental global routes.
+# The final SPEF holds every routed net. Every net is first estimated from placement, so that
+# the nets that the ECO makes or changes, which the SPEF lacks, are estimated the same way
+# during repair; read alone, the SPEF left them without wires (EST-0027).
+estimate_parasitics -placement
 read_spef -corner ss $start_spef
 read_spef -corner ff $start_spef
 set block [ord::get_db_block]
@@ -253,13 +255,13 @@ global_route -end_incremental
 # As in 1.0's ECO, the detailed router can stop with DRT-1231 on a pin of a cell that the
 # ECO did not touch. The pin's cell goes on a list and the session ends with status 3, and
 # make runs the stage again in a new session, which also routes every net of each listed
-# cell again; at most three runs. The new session is not started from this one, because
+# cell again; at most five runs. The new session is not started from this one, because
 # the two routers' memory together came to over 40 GB.
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $eco_dir/12_soft_symbol.drc.rpt -droute_end_iter 64 -verbose 1} message]
 set route_log [utl::teeStringEnd]
 if {$failed} {
-  if {$eco_attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  if {$eco_attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     utl::error FLW 129 "Detailed routing of the ECO failed in run $eco_attempt: $message"
   }
   set clear_list [open $clear_file a]
