@@ -185,11 +185,14 @@ listed in the run record. These are the faults that were shown.
        rerouted. The result held 11.2 ps only because no endpoint between 14
        and 18 ps lost as much.
      - Medium
-     - Every net is estimated from placement before 1.0's SPEF is read, so
-       the new nets carry estimates. The final stage reports hold at each
-       corner from the extracted layout, which agreed with the sign-off's
-       figure to 0.01 ps, and the goal on ``hold_slack_ns`` gates the
-       release. The coupling drift is not predicted, and the plan says so.
+     - The plan now says how the estimate is built. Timing the new nets
+       without wires reads their hold low, which errs towards more buffers;
+       estimating them from placement read it so high that the repair
+       stopped at 156 buffers instead of 2,586, so that was not taken. The
+       final stage reports hold at each corner from the extracted layout,
+       which agreed with the sign-off's figure to 0.01 ps, and the goal on
+       ``hold_slack_ns`` gates the release. The coupling drift is not
+       predicted, and the plan says so.
      - ``13_final.rpt`` against the sign-off's ``hold_slack_ns`` in ECO runs
        1 and 2.
    * - 18

@@ -736,11 +736,13 @@ hold to a margin whatever the slack is, at SS and FF together with
 ``scan_en`` free, so that the shift paths are repaired too. The margin is
 14 ps on the estimate, 4 ps above the 10 ps asked of the layout, to allow
 for the difference between the estimate and the routed wires. The estimate
-is 1.0's extracted parasitics, with the nets that the ECO makes or changes
-estimated from placement. It cannot see the coupling that rerouted wires
-take from their untouched neighbours: in ECO run 1 one endpoint that the
-repair never touched lost 8.3 ps that way, and the worst hold came out at
-11.2 ps. 1.0's final reading agreed with the sign-off's to 0.02 ps, so the
+is 1.0's extracted parasitics, and the nets that the ECO makes or splits
+are timed without wires, which reads their hold low and errs towards more
+buffers. Placement estimates for those nets read hold so high that the
+repair stopped at 156 buffers instead of 2,586, so they are not used. The
+estimate cannot see the coupling that rerouted wires take from their
+untouched neighbours: in ECO run 1 one endpoint that the repair never
+touched lost 8.3 ps that way, and the worst hold came out at 11.2 ps. 1.0's final reading agreed with the sign-off's to 0.02 ps, so the
 final stage's extracted reading is judged directly against the goal of
 10 ps on the sign-off's ``hold_slack_ns``.
 

@@ -15,10 +15,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 routing_resources
 
 # Parasitics of the released layout
-# The final SPEF holds every routed net. Every net is first estimated from placement, so that
-# the nets that the ECO makes or changes, which the SPEF lacks, are estimated the same way
-# during repair; read alone, the SPEF left them without wires (EST-0027).
-estimate_parasitics -placement
+# The final SPEF holds every routed net. The nets that the ECO makes or splits are timed
+# without wires during repair (EST-0027), which shortens them, so hold is read low there and
+# repaired with room to spare. Estimating them from placement instead read hold so high that
+# the repair stopped at 156 buffers against 2,586, on wires that extraction then finds shorter.
 read_spef -corner ss $start_spef
 read_spef -corner ff $start_spef
 set block [ord::get_db_block]
