@@ -13,7 +13,8 @@ clock pins.
 These notes give the chip team what it needs to place and time the block. The
 function is specified in the plan (Kittery-CE estimator slice: the plan), and
 the ports, registers and protocols in Kittery-CE interfaces. The block is
-signed off by release 1.0's run (closure run G). What holds at the chip's
+signed off by release 1.0's run (closure run G). Release 1.1, an ECO on
+1.0's layout, is described under `Release 1.1`_. What holds at the chip's
 boundary is listed under `Limits of the views and figures`_, and every
 measured figure is collected under `Measured figures`_.
 
@@ -466,6 +467,72 @@ Command                      What it does
                              project's own checks (hours)
 ============================ ======================================================
 
+Release 1.1
+===========
+
+Release 1.1 is built on 1.0's routed layout by a scripted ECO (the plan,
+section Release 1.1 ECO). For the chip three things change, and nothing
+else: the outline, the pins and their order, the abstract LEF but for its
+first line, the clock tree's cells and the port budgets are 1.0's.
+
+* Function: in a sent beat, a component of ``out_data`` that would be -512
+  goes out as -511, because the decoder reads -512 as an erasure mark. The
+  decoder sees no -512 from 1.1.
+* Hold: the ECO repaired hold inside the block to at least 10 ps at SS and
+  FF in both modes, against 5.0 ps in 1.0, so that the few picoseconds that a
+  flat chip run reads worse than the block's own still leave margin. It
+  added 2,586 hold buffers and 32 cells for the erasure mark, moved no cell of
+  1.0, and kept setup at +24.5 ps at SS. Clock arrivals moved by at most
+  2 ps, because the router rerouted parts of six clock nets.
+* Views: each corner has two Liberty models, below, in place of one.
+
+1.1's views are built by ``make eco-views`` into ``build/eco/views/``: the
+GDS, the abstract LEF, the setup and hold models at SS, TT and FF, the
+logical and physical netlists, the SPEF, both SDCs and 1.1's skew schedule
+table. The LEF and the models are committed under ``views/1.1/``, and the
+table is ``constraints/skew_schedule_1_1.csv``. It has 1.0's groups and
+intended offsets and the offsets achieved on 1.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Model
+     - Read with
+     - Clock-to-output tables
+   * - ``kittery_ce_<corner>_setup.lib``
+     - ``read_liberty -max``
+     - The latest path from the clock pin to each output
+   * - ``kittery_ce_<corner>_hold.lib``
+     - ``read_liberty -min``
+     - The earliest path
+
+Both models of a corner hold the same arcs. The input constraints are the
+same in both: setup from the latest data and the earliest clock, and hold
+from the earliest data and the latest clock. Every arc carries the block's
+own derates as its SDC sets them, 0.95 early and 1.05 late on cells and
+nets, and 0.90 and 1.10 on the macros. The chip applies no derate of its
+own to this cell, and adds its clock uncertainty. The arcs count from the
+block's pins, at the slew of the SDC's input driver (``BUFx4_ASAP7_75t_R``).
+The output pins have no capacitance of their own, since the port's wire is
+folded into the tables, which are read at the chip's load. This differs
+from 1.0's models. Each model's header lists the derates it carries.
+
+Each port's arcs were compared at SS and FF with the block's own timing on
+the extracted layout (``make eco-port-arcs``), the latest path for setup and
+the earliest for hold. A model arc that is optimistic by more than 0.5 ps,
+or a port the block times that has no arc, fails the comparison. 1.0's FF
+model fails it, by 47 to 56 ps at ``out_valid`` and ``in_ready`` for hold
+with the SDC's derates. The figures are in the run records of the ECO
+(``runs/eco-2.rst``).
+
+Three limits remain. The input constraints have no slew axis, and the
+insertion arcs assume the SDC driver's slew at the clock pins, so a slower
+chip clock edge lengthens the insertion beyond the model. Output tables are
+timed at the SDC's 5 fF and moved to other loads by the output driver's own
+Liberty steps. The reset pins keep a setup arc to their own clock, and the
+chip still times them as section Resets says.
+
 Measured figures
 ================
 
@@ -617,8 +684,13 @@ Limits of the views and figures
   ``/opt/signoff/sdc.tcl``.
 * One set of RC rules serves the slow, typical and fast corners, so one SPEF
   serves all three.
-* The Liberty models carry no OCV, and their clock-to-output tables are the
-  latest paths, also for hold.
+* 1.0's Liberty models carry no OCV, and their clock-to-output tables are
+  the latest paths, also for hold, so they are optimistic for hold at the
+  chip. 1.1's models carry the block's derates and give the earliest paths
+  for hold (`Release 1.1`_), with the three limits given there.
+* Release 1.1 is not signed off until one clean ``make signoff`` of both
+  releases passes. Its figures in these notes come from the development runs
+  of its ECO (``runs/eco-1.rst``, ``runs/eco-2.rst``).
 * The power activity comes from a simulation without cell delays, so glitch
   power is left out. IR drop is static only, with ideal supplies at the M7
   pins.

@@ -115,5 +115,17 @@ figures on the extracted layout.
      - 0
      - 0 router markers; deck clean on its sampled windows
 
+   * - :doc:`eco-1` (release 1.1, development)
+     - 1.0 and the patches of ``769e536``
+     - ECO stage on run G's final database (three routing runs), fill, GDS, views, 1.1's sign-off run (``SIGNOFF PASS``) and most project checks
+     - 131,133 (patched copy)
+     - 19,144 (final, no fill)
+     - 58.3% (final)
+     - +24.5 (sign-off, every mode and corner)
+     - 0.0
+     - +11.2 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
+
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -13,3 +13,17 @@ kittery_ce,setup_slack_ns,0.024555
 kittery_ce,synth_cells,131103
 kittery_ce,timed_endpoints,56965
 kittery_ce,wire_length_um,556221
+kittery_ce_1_1,bench_block_cycles,499.5
+kittery_ce_1_1,cell_area_um2,19143.8
+kittery_ce_1_1,core_area_um2,42751.5
+kittery_ce_1_1,die_area_um2,44582.1
+kittery_ce_1_1,excepted_endpoints,646
+kittery_ce_1_1,exceptions,61
+kittery_ce_1_1,hold_slack_ns,0.011158
+kittery_ce_1_1,max_delays_ns,0.8889
+kittery_ce_1_1,period_ns,0.8889
+kittery_ce_1_1,power_mw,187.726
+kittery_ce_1_1,setup_slack_ns,0.024475
+kittery_ce_1_1,synth_cells,131133
+kittery_ce_1_1,timed_endpoints,56965
+kittery_ce_1_1,wire_length_um,558424

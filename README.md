@@ -11,21 +11,32 @@ clock skew on the macro clock pins.
 
 ![Routing layers of the final GDS](runs/closure_g/final_gds_small.png)
 
-**Status: signed off.** Closure run G (`runs/closure.rst`, Run G) is one
-`make signoff` from a clean clone of `a7e3e64` into an empty build folder,
-run in one piece: synthesis to GDS, the views, the whole sign-off run with
-`--record` and every project check with its bad case. Its sign-off run
-ended `SIGNOFF PASS` (29 checks passed; `frozen`, `antenna`, `levels`,
-`faults` and `record` have nothing to judge here), every project script
-passed, and `signoff run --release` on the same build passed. The `rtl`
-item that runs E and F left open is closed in the RTL: register arrays are
-declared packed, so that the check pairs every register by name. Run G's
-layout is run F's, byte for byte. Release 1.0 is commit `f4ff724`,
-which records run G. The figures below come from run G's build at
-`a7e3e64`; later commits change no flow, RTL or constraint file but the
-skew schedule table's header, which names the run.
+**Status.** Release 1.0 is signed off; release 1.1 is not yet.
+
+- **Release 1.0, signed off.** Commit `f4ff724`. Closure run G
+  (`runs/closure.rst`, Run G) is one `make signoff` from a clean clone of
+  `a7e3e64` into an empty build folder, run in one piece: synthesis to GDS,
+  the views, the whole sign-off run with `--record` and every project check
+  with its bad case. Its sign-off run ended `SIGNOFF PASS` (29 checks passed;
+  `frozen`, `antenna`, `levels`, `faults` and `record` have nothing to judge
+  here), every project script passed, and `signoff run --release` on the
+  same build passed. The figures below come from run G's build at
+  `a7e3e64`; later commits change no flow, RTL, constraint or view file of
+  1.0.
+- **Release 1.1, not signed off.** An ECO on 1.0's routed layout: a soft
+  symbol component of -512 (the decoder's erasure mark) is sent as -511, hold
+  inside the block is repaired to at least 10 ps at SS and FF, and the
+  Liberty models give the earliest paths for hold (`eco/`, the plan's section
+  Release 1.1 ECO). Its figures come from ECO run 1 (`runs/eco-1.rst`) on run
+  G's layout, whose sign-off run of `signoff/kittery_ce_1_1.toml` ended
+  `SIGNOFF PASS` (30 checks passed), and ECO run 2 (`runs/eco-2.rst`), a
+  `make signoff-1.1` at `6f3e89c`. It is signed off only when one clean
+  `make signoff` of both releases passes and `signoff run --release` passes
+  on 1.1's configuration; that run has not been made yet.
 
 ## Targets and results
+
+### Release 1.0
 
 Figures from closure run G (`runs/closure.rst`), the clean `make signoff`
 at `a7e3e64`: its sign-off run, recorded in `runs/signoff.csv`, and the
@@ -61,6 +72,33 @@ and gave the same figures.
 | Clock pin slew at TT | at most 60 ps | 31.3 ps worst, 0 of 13,787 pins over | closure G, sign-off run |
 | Equivalence to the RTL | every register proved | sign-off `rtl` passes 7 of 7 items with every register paired; 43,916 of 43,933 compare points proved, 17 resting on 20,000 random cycles (the check's note), 10 of those (`u_phase.acc_re[0..4]`, `acc_im[0..4]`) proved by `check-phase-equiv` | closure G, sign-off run and `check-phase-equiv` |
 | Port buffers | every port | 214 data ports, each on one buffer at its pin | closure G, sign-off run |
+
+### Release 1.1
+
+Figures from ECO run 1 (`runs/eco-1.rst`), the ECO stage on run G's final
+database and the sign-off run of `signoff/kittery_ce_1_1.toml` on its
+layout, with the project's checks; the port comparison comes from ECO run 2
+(`runs/eco-2.rst`). The targets are 1.0's, and hold has a goal of its own.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Erasure mark | no component of -512 in a sent beat | -512 sent as -511 on I and Q of every symbol, exact and saturated, beats 0 and 239 (`apb` run); all 12 runs pass, and the `apb` run fails on 1.0's RTL | ECO run 1, bench |
+| Hold, both modes | at least +10 ps at SS and FF (goal `hold_slack_ns`) | +11.2 ps at FF, +15.9 at TT, +17.8 at SS, in `func` and `shift` | ECO run 1, sign-off run |
+| Setup, both modes | met at every corner | +24.5 ps at SS in `func` (worst) | ECO run 1, sign-off run |
+| What 1.0 keeps | ports, pins, pin order, outline, clock tree, placement | all six unchanged; 2,618 cells added, none removed, resized or moved, 5,318 nets rerouted | ECO run 1, sign-off `frozen` |
+| Equivalence | final netlist to the patched RTL's synthesis and to the patched RTL | `equiv` 6 of 6, `rtl` 7 of 7 | ECO run 1, sign-off run |
+| Coverage, mutants | 90%; both bars | 99.54% of lines, 99.05% of branches; 30 of 30, control draw 17 of 20 | ECO run 1, sign-off run |
+| clk_core insertion | at most 350 ps | 344.9 ps latest sink at SS | ECO run 1, `check_clocks` |
+| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS | ECO run 1, `check_clocks` |
+| Skew outside the schedule | at most 80 ps | 37.2 ps at SS, 41.9 at FF | ECO run 1, `check_clocks` |
+| Scheduled offsets | within 20 ps of intent at SS | -62.3, -54.8, -37.6 against -60, -60, -40 | ECO run 1, `check_clocks` |
+| Hold buffers | under 10% of cell area | 2.58% | ECO run 1, `check_cells` |
+| SLVT share | at most 28% of cells | 2.42% | ECO run 1, `check_cells` |
+| Power | | 187.7 mW (estimate) | ECO run 1, sign-off run |
+| Static IR drop | 3% a rail | 1.76% (12.3 mV, estimate) | ECO run 1, sign-off run |
+| DRC, LVS, routing | clean | as 1.0 | ECO run 1, sign-off run |
+| Scan chains | shift through every chain | all 10 pass on the final netlist | ECO run 1, `scan-sim` |
+| Timing models | no better than the block's own timing for setup or hold | see `runs/eco-2.rst` | ECO run 2, `eco-port-arcs` |
 
 ## What is closed and what is open
 
@@ -115,10 +153,32 @@ Closed:
 - Release 1.0 (the commit is named at the top), cut from run G's layout.
   The earlier cuts built run A's layout (`77374b9`, clock pin slew at TT
   and the port-register window open) and run F's (`d440c5e`, `rtl` open).
+- Release 1.1's change, built as an ECO that leaves 1.0's sources, scripts,
+  views and schedule table as released: the specification and interface page
+  state the erasure mark and mark it as changed at 1.1; the RTL, model and
+  bench change is a patch in `eco/` that make applies to a copy
+  (`build/eco/src`), whose synthesis serves the `equiv` check; the ECO stage
+  (`eco/soft_symbol.tcl`) edits 1.0's final database, repairs hold to a
+  margin, legalizes around the locked layout and routes incrementally, and
+  `eco/final.tcl` puts the fill back and extracts; 1.1's own sign-off
+  configuration with the same limits, a `[frozen]` table against 1.0's final
+  database and a goal on `hold_slack_ns`; setup and hold Liberty models at
+  each corner with the block's derates, compared port by port with the
+  block's timing (`eco/views.tcl`, `eco/port_arcs.tcl`); 1.1's schedule table
+  (`constraints/skew_schedule_1_1.csv`) and views (`views/1.1`).
+- On ECO run 1's layout, 1.1's sign-off run passed (`SIGNOFF PASS`, 30
+  checks), and so did the clock, cell, scan, four-state, phase-register and
+  schedule checks. The review of the ECO plan found five faults (review
+  rows 15 to 19), each now fixed or stated.
+- CI runs 1.1's `lock`, `design` and `bench` on the patched copy.
 
 Open:
-- No sign-off item: `signoff/pending` is empty. What the checks leave out
-  or rest on estimates is listed under Known weaknesses.
+- No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
+  out or rest on estimates is listed under Known weaknesses.
+- Release 1.1 is not signed off: its clean `make signoff` of both releases
+  in one piece, and `signoff run --release` on 1.1's configuration after it,
+  have not been run. Its release record, and the commit that cuts 1.1, come
+  from that run.
 - 7 of the `rtl` check's 43,933 compare points (`u_phase.phi_kept[0]`,
   `rot_phase[0]`, `theta_kept[0]`, three of `u_phase.u_sincos`,
   `u_regs.held_phase[0]`) rest on its 20,000 random cycles and are proved
@@ -141,7 +201,14 @@ link to a folder elsewhere.
 | `make gds` | Everything to `build/pnr/11_final.gds` |
 | `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, both SDCs and the skew schedule |
 | `make picture` | The routing layers of the GDS drawn to `build/pnr/11_final_gds.png` |
-| `make signoff` | Everything to GDS and the views, then the whole sign-off run with `--record`, the floorplan check, the scan shift simulation, the clock and cell scripts and the phase-register proof, each with its bad-input case (about three hours) |
+| `make signoff` | Both releases: 1.0 to GDS and the views, 1.1's ECO on 1.0's final database, 1.1's views, both sign-off runs with `--record`, and each release's own checks with their bad-input cases (about four hours) |
+| `make signoff-1.0`, `signoff-1.1` | One release alone |
+| `signoff run signoff/kittery_ce_1_1.toml --only lock,design,bench` | 1.1's bench on the patched copy, after `make eco-src` (CI) |
+| `make eco-src`, `eco-synth` | The patched copy in `build/eco/src` and its synthesis |
+| `make eco-layout` | 1.1's ECO stage, final stage, GDS and the marked layout picture in `build/eco/pnr` |
+| `make eco-views` | 1.1's views in `build/eco/views`: GDS, abstract LEF, setup and hold Liberty at SS, TT and FF, netlists, SPEF, both SDCs and 1.1's schedule table |
+| `make eco-checks` | The project's checks on 1.1's layout, with their bad cases, the port comparison of 1.1's models and the four-state run of the patched RTL |
+| `make eco-lanes` | 1.1's bench at 3, 5 and 6 lanes (outside CI) |
 | `make check-floorplan` | The floorplan and scan-chain check on the placed database (CI) |
 | `make scan-sim`, `check-clocks`, `check-cells` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
 | `make check-phase-equiv` | `u_phase`'s adder tree and accumulator, RTL against the synthesized netlist, proved by induction; `check-phase-equiv-bad` must see it fail (CI) |
@@ -151,9 +218,9 @@ link to a folder elsewhere.
 | `make ci` | What CI runs (`.ci/run`) |
 | `tests/xcheck/run.sh` | Four-state Icarus run: no control output unknown after reset |
 
-The abstract LEF and the Liberty models of the closure run are committed in
-`views/`, and `doc/integration.rst` tells the chip team how to place and
-time the block.
+The abstract LEF and the Liberty models of 1.0 are committed in `views/`,
+and 1.1's in `views/1.1`. `doc/integration.rst` tells the chip team how to
+place and time the block, and what 1.1 changes.
 
 ## Known weaknesses
 
@@ -168,8 +235,8 @@ time the block.
   gate is closed while its lane is idle. The bench may not reach inside the
   design (the sign-off's `bench/inside` item), so no bench check can see the
   gate.
-- Seven entries of the sine and cosine table (23, 103, 128, 129, 166, 206,
-  234) are not reached by the bench; coverage is still above both bars.
+- Seven entries of the sine and cosine table (23, 103, 128, 129, 152, 234,
+  252) are not reached by the bench; coverage is still above both bars.
 - The output FIFO's ordered reset has a race that needs one synchronizer of
   a pair to resolve a cycle late against the other on the same clocks. The
   bench holds each reset a cycle longer half the time and lets `clk_dec` and
@@ -217,8 +284,31 @@ time the block.
   no LVS deck and the macros have no layout of their own.
 - The macros have a typical-only view, so every timing, power and IR figure
   that rests on them is an estimate.
-- The Liberty models carry no OCV, and each clock-to-output table is the
-  latest path, also for hold (`doc/integration.rst`).
+- 1.0's Liberty models carry no OCV, and each clock-to-output table is the
+  latest path, also for hold (`doc/integration.rst`), which is optimistic
+  for hold at the chip. 1.1's models mend this for 1.1 only; 1.0's stay as
+  released.
+- 1.0's ECO stage starts its rerun after DRT-1231 from inside its own
+  session. With a second rerun two such sessions held 43 GB on this machine
+  and one was killed; 1.0 needed one rerun in runs E to G, and its script
+  stays as released. 1.1's stage is rerun by make instead.
+- 1.1's ECO stage needed three runs of its detailed routing in ECO run 1
+  (DRT-1231 on two scan-enable pins of flops that the ECO did not touch),
+  about 18 minutes each; five are allowed, and the cause in the router is
+  not removed.
+- 1.1's hold margin is 14 ps on an estimate that times the new nets without
+  wires and cannot see the coupling that rerouted wires take from their
+  neighbours; in ECO run 1 an untouched endpoint lost 8.3 ps that way, and
+  the worst hold came out at 11.2 ps against the 10 ps asked. The final
+  stage reads hold from extraction, as the sign-off does, and the goal gates
+  the release, but no second repair round follows it.
+- The detailed router of the ECO reroutes stretches of untouched nets, six
+  clock nets among them in ECO run 1 (clock arrivals moved by -0.4 to
+  +2.0 ps). The sign-off's `frozen` check compares the clock tree's cells
+  and sinks, not its wires, so only the clock script's figures show this.
+- 1.1's Liberty models were compared with the block's timing at the SDC's
+  5 fF load; other loads rest on the output driver's Liberty steps, and the
+  inputs have no slew axis.
 - The stage picture of the final database draws filler cells like the north
   band's cells, so `runs/closure/route.png` (before fill) and the GDS picture
   are the ones to read.
