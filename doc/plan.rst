@@ -742,9 +742,10 @@ buffers. Placement estimates for those nets read hold so high that the
 repair stopped at 156 buffers instead of 2,586, so they are not used. The
 estimate cannot see the coupling that rerouted wires take from their
 untouched neighbours: in ECO run 1 one endpoint that the repair never
-touched lost 8.3 ps that way, and the worst hold came out at 11.2 ps. 1.0's final reading agreed with the sign-off's to 0.02 ps, so the
-final stage's extracted reading is judged directly against the goal of
-10 ps on the sign-off's ``hold_slack_ns``.
+touched lost 8.3 ps that way, and the worst hold came out at 11.2 ps.
+1.0's final reading agreed with the sign-off's to 0.02 ps, so the final
+stage's extracted reading is judged directly against the goal of 10 ps on
+the sign-off's ``hold_slack_ns``.
 
 Placement and routing
 ---------------------
@@ -777,6 +778,10 @@ groups and intended offsets and the offsets achieved on 1.1's layout.
 
 Freeze record
 =============
+
+Release 1.1's erasure mark is not a change of the frozen RTL and is not in
+this record: the RTL stays as released, and the change is a patch applied to
+a copy (section Release 1.1 ECO).
 
 The routed pass of the frozen RTL (``runs/routed.rst``) ended with two
 faults that only a new netlist could mend, so the first two changes below
