@@ -522,7 +522,7 @@ Each port's arcs were compared at SS and FF with the block's own timing on
 the extracted layout (``make eco-port-arcs``), the latest path for setup and
 the earliest for hold. A model arc that is optimistic by more than 0.5 ps,
 or a port the block times that has no arc, fails the comparison. 1.0's FF
-model fails it, by 47 to 56 ps at ``out_valid`` and ``in_ready`` for hold
+model fails it, by 48 to 56 ps at ``out_valid`` and ``in_ready`` for hold
 with the SDC's derates. The figures are in the run records of the ECO
 (``runs/eco-2.rst``).
 

@@ -127,5 +127,17 @@ figures on the extracted layout.
      - 0
      - 0 router markers; deck clean on its sampled windows
 
+   * - :doc:`eco-2` (release 1.1, development)
+     - 1.0 and the patches of ``6f3e89c``
+     - ``make signoff-1.1`` on run G's build: ECO stage (three routing runs), ECO run 1's layout byte for byte, views, every 1.1 project check, 1.1's sign-off run (``SIGNOFF PASS``)
+     - 131,133 (patched copy)
+     - 19,144 (final, no fill)
+     - 58.3% (final)
+     - +24.5 (sign-off, every mode and corner)
+     - 0.0
+     - +11.2 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
+
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -30,7 +30,9 @@ clock skew on the macro clock pins.
   Release 1.1 ECO). Its figures come from ECO run 1 (`runs/eco-1.rst`) on run
   G's layout, whose sign-off run of `signoff/kittery_ce_1_1.toml` ended
   `SIGNOFF PASS` (30 checks passed), and ECO run 2 (`runs/eco-2.rst`), a
-  `make signoff-1.1` at `6f3e89c`. It is signed off only when one clean
+  `make signoff-1.1` at `6f3e89c` on a copy of run G's build, which built
+  the same layout byte for byte, passed every 1.1 project check and ended
+  `SIGNOFF PASS` again. It is signed off only when one clean
   `make signoff` of both releases passes and `signoff run --release` passes
   on 1.1's configuration; that run has not been made yet.
 
@@ -98,7 +100,8 @@ layout, with the project's checks; the port comparison comes from ECO run 2
 | Static IR drop | 3% a rail | 1.76% (12.3 mV, estimate) | ECO run 1, sign-off run |
 | DRC, LVS, routing | clean | as 1.0 | ECO run 1, sign-off run |
 | Scan chains | shift through every chain | all 10 pass on the final netlist | ECO run 1, `scan-sim` |
-| Timing models | no better than the block's own timing for setup or hold | see `runs/eco-2.rst` | ECO run 2, `eco-port-arcs` |
+| Timing models | no better than the block's own timing for setup or hold | 853 arcs of 233 ports at SS and at FF, none optimistic or missing (1.0's FF model fails on 588, hold at `out_valid` by 48 ps) | ECO run 2, `eco-port-arcs` |
+| Other lane counts | bench passes at 3, 5 and 6 lanes | all 12 runs pass | `make eco-lanes` at `395f7ed` |
 
 ## What is closed and what is open
 
@@ -169,7 +172,10 @@ Closed:
 - On ECO run 1's layout, 1.1's sign-off run passed (`SIGNOFF PASS`, 30
   checks), and so did the clock, cell, scan, four-state, phase-register and
   schedule checks. The review of the ECO plan found five faults (review
-  rows 15 to 19), each now fixed or stated.
+  rows 15 to 19), each now fixed or stated. ECO run 2, one
+  `make signoff-1.1` on run G's build with those fixes, rebuilt the same
+  layout, passed every 1.1 project check with its bad case (the port
+  comparison of the models among them) and ended `SIGNOFF PASS`.
 - CI runs 1.1's `lock`, `design` and `bench` on the patched copy.
 
 Open:
