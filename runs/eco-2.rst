@@ -80,6 +80,13 @@ those of ECO run 1. ``rebuilt`` compared the views that this run built with
 the ones committed from ECO run 1, and they are the same. As in 1.0, 17 of
 the ``rtl`` check's 43,930 compare points rest on its random cycles.
 
+After the make, ``signoff run signoff/kittery_ce_1_1.toml --release`` on
+the same build passed too (``signoff_release.txt``), with ``record``
+comparing the run's figures with the rows just written::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kittery_ce_1_1: 31 passed; not applicable: antenna, levels, faults
+
 ``make eco-lanes`` at ``395f7ed`` ran the patched copy's bench at 3, 5 and
 6 lanes, four tests each, and all passed (``lanes.txt``).
 
@@ -87,7 +94,6 @@ Not checked here
 ================
 
 - 1.0 was not rebuilt: the run started from a copy of run G's build.
-- ``signoff run --release`` was not run on 1.1's configuration.
 - As for ECO run 1: the models' output tables were compared at the SDC's
   5 fF only, the inputs have no slew axis, and the macros' typical-only
   views, sampled DRC and LVS by tracing stand as for 1.0.
