@@ -32,7 +32,8 @@ clock skew on the macro clock pins.
   `SIGNOFF PASS` (30 checks passed), and ECO run 2 (`runs/eco-2.rst`), a
   `make signoff-1.1` at `6f3e89c` on a copy of run G's build, which built
   the same layout byte for byte, passed every 1.1 project check and ended
-  `SIGNOFF PASS` again. It is signed off only when one clean
+  `SIGNOFF PASS` again, and `signoff run --release` on that build passed
+  (31 checks). It is signed off only when one clean
   `make signoff` of both releases passes and `signoff run --release` passes
   on 1.1's configuration; that run has not been made yet.
 
@@ -175,7 +176,8 @@ Closed:
   rows 15 to 19), each now fixed or stated. ECO run 2, one
   `make signoff-1.1` on run G's build with those fixes, rebuilt the same
   layout, passed every 1.1 project check with its bad case (the port
-  comparison of the models among them) and ended `SIGNOFF PASS`.
+  comparison of the models among them) and ended `SIGNOFF PASS`;
+  `signoff run --release` of 1.1 passed on its build.
 - CI runs 1.1's `lock`, `design` and `bench` on the patched copy.
 
 Open:
