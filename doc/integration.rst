@@ -14,7 +14,8 @@ These notes give the chip team what it needs to place and time the block. The
 function is specified in the plan (Kittery-CE estimator slice: the plan), and
 the ports, registers and protocols in Kittery-CE interfaces. The block is
 signed off by release 1.0's run (closure run G). Release 1.1, an ECO on
-1.0's layout, is described under `Release 1.1`_. What holds at the chip's
+1.0's layout signed off by release run 1.1, is described under
+`Release 1.1`_. What holds at the chip's
 boundary is listed under `Limits of the views and figures`_, and every
 measured figure is collected under `Measured figures`_.
 
@@ -523,8 +524,8 @@ the extracted layout (``make eco-port-arcs``), the latest path for setup and
 the earliest for hold. A model arc that is optimistic by more than 0.5 ps,
 or a port the block times that has no arc, fails the comparison. 1.0's FF
 model fails it, by 48 to 56 ps at ``out_valid`` and ``in_ready`` for hold
-with the SDC's derates. The figures are in the run records of the ECO
-(``runs/eco-2.rst``).
+with the SDC's derates. The figures are in the run record of release run
+1.1 (``runs/release-1.1.rst``), which equal those of ECO run 2.
 
 Three limits remain. The input constraints have no slew axis, and the
 insertion arcs assume the SDC driver's slew at the clock pins, so a slower
@@ -533,12 +534,59 @@ timed at the SDC's 5 fF and moved to other loads by the output driver's own
 Liberty steps. The reset pins keep a setup arc to their own clock, and the
 chip still times them as section Resets says.
 
+Release run 1.1 (``runs/release-1.1.rst``) is one clean ``make signoff``
+of both releases; its sign-off run of 1.1 ended ``SIGNOFF PASS``, and
+``signoff run --release`` on 1.1's configuration passed on its build. Its
+worst slack by mode and corner, with the goal of at least 10 ps of hold:
+
+.. list-table:: Worst slack of 1.1 by mode and corner (release run 1.1, sign-off run)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Setup ps
+     - Hold ps
+   * - ``func``
+     - SS
+     - +24.5
+     - +17.8
+   * - ``func``
+     - TT
+     - +193.6
+     - +15.9
+   * - ``func``
+     - FF
+     - +251.4
+     - +11.2
+   * - ``shift``
+     - SS
+     - +650.2
+     - +17.8
+   * - ``shift``
+     - TT
+     - +723.0
+     - +15.9
+   * - ``shift``
+     - FF
+     - +764.2
+     - +11.2
+
+Clock figures of 1.1 (release run 1.1, ``check_clocks``): latest
+``clk_core`` sink 344.9 ps at SS, the 81 port registers from 288.4 to
+341.2 ps, skew outside the schedule 37.2 ps at SS (41.9 at FF), offsets
+-62.3, -54.8 and -37.6 ps at SS against -60, -60 and -40. Power 187.7 mW
+and static IR drop 1.76% (12.3 mV), both estimates.
+
 Measured figures
 ================
 
-Every figure below comes from closure run G (``runs/closure.rst``), the
-release run: one ``make signoff`` from a clean clone, its whole sign-off run
-and the project's scripts on its final layout, which is also runs E and F's. Figures marked as estimates rest on the macros'
+Every figure below is release 1.0's and comes from closure run G
+(``runs/closure.rst``), the release run: one ``make signoff`` from a clean
+clone, its whole sign-off run and the project's scripts on its final layout,
+which is also runs E and F's. Release run 1.1 rebuilt that layout byte for
+byte, and its sign-off run of 1.0 gave the same figures. 1.1's are under
+`Release 1.1`_. Figures marked as estimates rest on the macros'
 typical-only view.
 
 .. list-table:: Worst slack by mode and corner (closure run G, sign-off run)
@@ -688,9 +736,9 @@ Limits of the views and figures
   the latest paths, also for hold, so they are optimistic for hold at the
   chip. 1.1's models carry the block's derates and give the earliest paths
   for hold (`Release 1.1`_), with the three limits given there.
-* Release 1.1 is not signed off until one clean ``make signoff`` of both
-  releases passes. Its figures in these notes come from the development runs
-  of its ECO (``runs/eco-1.rst``, ``runs/eco-2.rst``).
+* 1.1's figures in these notes come from release run 1.1
+  (``runs/release-1.1.rst``), whose layout is that of the ECO's development
+  runs (``runs/eco-1.rst``, ``runs/eco-2.rst``) byte for byte.
 * The power activity comes from a simulation without cell delays, so glitch
   power is left out. IR drop is static only, with ideal supplies at the M7
   pins.

@@ -139,5 +139,17 @@ figures on the extracted layout.
      - 0
      - 0 router markers; deck clean on its sampled windows
 
+   * - :doc:`release-1.1` (release 1.1)
+     - ``f57f157`` (1.0, and 1.1 by its patches)
+     - One clean ``make signoff`` of both releases: 1.0 rebuilt (run G's layout byte for byte, ``SIGNOFF PASS``), 1.1's ECO (ECO runs 1 and 2's layout byte for byte), views, every project check, 1.1's sign-off run (``SIGNOFF PASS``) and ``--release`` on 1.1
+     - 131,133 (patched copy)
+     - 19,144 (final, no fill)
+     - 58.3% (final)
+     - +24.5 (sign-off, every mode and corner)
+     - 0.0
+     - +11.2 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
+
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

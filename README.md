@@ -11,7 +11,7 @@ clock skew on the macro clock pins.
 
 ![Routing layers of the final GDS](runs/closure_g/final_gds_small.png)
 
-**Status.** Release 1.0 is signed off; release 1.1 is not yet.
+**Status.** Releases 1.0 and 1.1 are both signed off.
 
 - **Release 1.0, signed off.** Commit `f4ff724`. Closure run G
   (`runs/closure.rst`, Run G) is one `make signoff` from a clean clone of
@@ -22,20 +22,20 @@ clock skew on the macro clock pins.
   here), every project script passed, and `signoff run --release` on the
   same build passed. The figures below come from run G's build at
   `a7e3e64`; later commits change no flow, RTL, constraint or view file of
-  1.0.
-- **Release 1.1, not signed off.** An ECO on 1.0's routed layout: a soft
-  symbol component of -512 (the decoder's erasure mark) is sent as -511, hold
-  inside the block is repaired to at least 10 ps at SS and FF, and the
-  Liberty models give the earliest paths for hold (`eco/`, the plan's section
-  Release 1.1 ECO). Its figures come from ECO run 1 (`runs/eco-1.rst`) on run
-  G's layout, whose sign-off run of `signoff/kittery_ce_1_1.toml` ended
-  `SIGNOFF PASS` (30 checks passed), and ECO run 2 (`runs/eco-2.rst`), a
-  `make signoff-1.1` at `6f3e89c` on a copy of run G's build, which built
-  the same layout byte for byte, passed every 1.1 project check and ended
-  `SIGNOFF PASS` again, and `signoff run --release` on that build passed
-  (31 checks). It is signed off only when one clean
-  `make signoff` of both releases passes and `signoff run --release` passes
-  on 1.1's configuration; that run has not been made yet.
+  1.0. Release run 1.1 rebuilt 1.0 byte for byte and signed it off again.
+- **Release 1.1, signed off.** Release 1.1 is the commit "Release 1.1:
+  release run 1.1 signs off both releases". An ECO on 1.0's routed layout:
+  a soft symbol component of -512 (the decoder's erasure mark) is sent as
+  -511, hold inside the block is repaired to at least 10 ps at SS and FF,
+  and the Liberty models give the earliest paths for hold (`eco/`, the
+  plan's section Release 1.1 ECO). Release run 1.1 (`runs/release-1.1.rst`)
+  is one `make signoff` from a clean clone of `f57f157` into an empty build
+  folder, in one piece (3 h 28 min): 1.0 rebuilt and signed off
+  (`SIGNOFF PASS`, 29 checks), 1.1's ECO, views and sign-off run
+  (`SIGNOFF PASS`, 30 checks), every project check of both releases with its
+  bad case. `signoff run --release` on 1.1's configuration then passed on
+  the same build (31 checks). The figures below come from that build; ECO
+  runs 1 and 2 built the same layout byte for byte.
 
 ## Targets and results
 
@@ -78,30 +78,32 @@ and gave the same figures.
 
 ### Release 1.1
 
-Figures from ECO run 1 (`runs/eco-1.rst`), the ECO stage on run G's final
-database and the sign-off run of `signoff/kittery_ce_1_1.toml` on its
-layout, with the project's checks; the port comparison comes from ECO run 2
-(`runs/eco-2.rst`). The targets are 1.0's, and hold has a goal of its own.
+Figures from release run 1.1 (`runs/release-1.1.rst`), the clean
+`make signoff` at `f57f157`: the sign-off run of
+`signoff/kittery_ce_1_1.toml`, recorded in `runs/signoff.csv`, and the
+project's own checks in the same make. The bench evidence against 1.0's RTL
+comes from ECO run 1 (`runs/eco-1.rst`) and the lane counts from
+`make eco-lanes`. The targets are 1.0's, and hold has a goal of its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Erasure mark | no component of -512 in a sent beat | -512 sent as -511 on I and Q of every symbol, exact and saturated, beats 0 and 239 (`apb` run); all 12 runs pass, and the `apb` run fails on 1.0's RTL | ECO run 1, bench |
-| Hold, both modes | at least +10 ps at SS and FF (goal `hold_slack_ns`) | +11.2 ps at FF, +15.9 at TT, +17.8 at SS, in `func` and `shift` | ECO run 1, sign-off run |
-| Setup, both modes | met at every corner | +24.5 ps at SS in `func` (worst) | ECO run 1, sign-off run |
-| What 1.0 keeps | ports, pins, pin order, outline, clock tree, placement | all six unchanged; 2,618 cells added, none removed, resized or moved, 5,318 nets rerouted | ECO run 1, sign-off `frozen` |
-| Equivalence | final netlist to the patched RTL's synthesis and to the patched RTL | `equiv` 6 of 6, `rtl` 7 of 7 | ECO run 1, sign-off run |
-| Coverage, mutants | 90%; both bars | 99.54% of lines, 99.05% of branches; 30 of 30, control draw 17 of 20 | ECO run 1, sign-off run |
-| clk_core insertion | at most 350 ps | 344.9 ps latest sink at SS | ECO run 1, `check_clocks` |
-| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS | ECO run 1, `check_clocks` |
-| Skew outside the schedule | at most 80 ps | 37.2 ps at SS, 41.9 at FF | ECO run 1, `check_clocks` |
-| Scheduled offsets | within 20 ps of intent at SS | -62.3, -54.8, -37.6 against -60, -60, -40 | ECO run 1, `check_clocks` |
-| Hold buffers | under 10% of cell area | 2.58% | ECO run 1, `check_cells` |
-| SLVT share | at most 28% of cells | 2.42% | ECO run 1, `check_cells` |
-| Power | | 187.7 mW (estimate) | ECO run 1, sign-off run |
-| Static IR drop | 3% a rail | 1.76% (12.3 mV, estimate) | ECO run 1, sign-off run |
-| DRC, LVS, routing | clean | as 1.0 | ECO run 1, sign-off run |
-| Scan chains | shift through every chain | all 10 pass on the final netlist | ECO run 1, `scan-sim` |
-| Timing models | no better than the block's own timing for setup or hold | 853 arcs of 233 ports at SS and at FF, none optimistic or missing (1.0's FF model fails on 588, hold at `out_valid` by 48 ps) | ECO run 2, `eco-port-arcs` |
+| Erasure mark | no component of -512 in a sent beat | -512 sent as -511 on I and Q of every symbol, exact and saturated, beats 0 and 239 (`apb` run); all 12 runs pass, and the `apb` run fails on 1.0's RTL | release run 1.1, sign-off `bench`; 1.0's RTL: ECO run 1 |
+| Hold, both modes | at least +10 ps at SS and FF (goal `hold_slack_ns`) | +11.2 ps at FF, +15.9 at TT, +17.8 at SS, in `func` and `shift` | release run 1.1, sign-off run |
+| Setup, both modes | met at every corner | +24.5 ps at SS in `func` (worst) | release run 1.1, sign-off run |
+| What 1.0 keeps | ports, pins, pin order, outline, clock tree, placement | all six unchanged; 2,618 cells added, none removed, resized or moved, 5,318 nets rerouted | release run 1.1, sign-off `frozen` |
+| Equivalence | final netlist to the patched RTL's synthesis and to the patched RTL | `equiv` 6 of 6, `rtl` 7 of 7 | release run 1.1, sign-off run |
+| Coverage, mutants | 90%; both bars | 99.54% of lines, 99.05% of branches; 30 of 30, control draw 17 of 20 | release run 1.1, sign-off run |
+| clk_core insertion | at most 350 ps | 344.9 ps latest sink at SS | release run 1.1, `check_clocks` |
+| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS | release run 1.1, `check_clocks` |
+| Skew outside the schedule | at most 80 ps | 37.2 ps at SS, 41.9 at FF | release run 1.1, `check_clocks` |
+| Scheduled offsets | within 20 ps of intent at SS | -62.3, -54.8, -37.6 against -60, -60, -40 | release run 1.1, `check_clocks` |
+| Hold buffers | under 10% of cell area | 2.58% | release run 1.1, `check_cells` |
+| SLVT share | at most 28% of cells | 2.42% | release run 1.1, `check_cells` |
+| Power | | 187.7 mW (estimate) | release run 1.1, sign-off run |
+| Static IR drop | 3% a rail | 1.76% (12.3 mV, estimate) | release run 1.1, sign-off run |
+| DRC, LVS, routing | clean | as 1.0 | release run 1.1, sign-off run |
+| Scan chains | shift through every chain | all 10 pass on the final netlist | release run 1.1, `scan-sim` |
+| Timing models | no better than the block's own timing for setup or hold | 853 arcs of 233 ports at SS and at FF, none optimistic or missing (1.0's FF model fails on 588, hold at `out_valid` by 48 ps) | release run 1.1, `eco-port-arcs` |
 | Other lane counts | bench passes at 3, 5 and 6 lanes | all 12 runs pass | `make eco-lanes` at `395f7ed` |
 
 ## What is closed and what is open
@@ -179,14 +181,23 @@ Closed:
   comparison of the models among them) and ended `SIGNOFF PASS`;
   `signoff run --release` of 1.1 passed on its build.
 - CI runs 1.1's `lock`, `design` and `bench` on the patched copy.
+- Release run 1.1 (`runs/release-1.1.rst`): one clean `make signoff` of both
+  releases at `f57f157`, in one piece. 1.0 came out as run G's layout byte
+  for byte and ended `SIGNOFF PASS` again; 1.1 came out as ECO runs 1 and
+  2's layout byte for byte and ended `SIGNOFF PASS`; every project check of
+  both passed with its bad case, and `signoff run --release` on 1.1's
+  configuration passed on that build.
+- Release 1.1 (the commit is named at the top), cut from release run 1.1.
 
 Open:
 - No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
   out or rest on estimates is listed under Known weaknesses.
-- Release 1.1 is not signed off: its clean `make signoff` of both releases
-  in one piece, and `signoff run --release` on 1.1's configuration after it,
-  have not been run. Its release record, and the commit that cuts 1.1, come
-  from that run.
+- No sign-off item of 1.1: both releases are signed off.
+- `make signoff` runs 1.0's clock script with `UPDATE_SCHEDULE=1`, as 1.0's
+  release run did, so it writes 1.0's schedule table again with a header
+  that names the commit it ran at (release run 1.1: figures as released,
+  header changed, not committed). 1.0's table should be compared, not
+  written.
 - 7 of the `rtl` check's 43,933 compare points (`u_phase.phi_kept[0]`,
   `rot_phase[0]`, `theta_kept[0]`, three of `u_phase.u_sincos`,
   `u_regs.held_phase[0]`) rest on its 20,000 random cycles and are proved
@@ -209,7 +220,7 @@ link to a folder elsewhere.
 | `make gds` | Everything to `build/pnr/11_final.gds` |
 | `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, both SDCs and the skew schedule |
 | `make picture` | The routing layers of the GDS drawn to `build/pnr/11_final_gds.png` |
-| `make signoff` | Both releases: 1.0 to GDS and the views, 1.1's ECO on 1.0's final database, 1.1's views, both sign-off runs with `--record`, and each release's own checks with their bad-input cases (about four hours) |
+| `make signoff` | Both releases: 1.0 to GDS and the views, 1.1's ECO on 1.0's final database, 1.1's views, both sign-off runs with `--record`, and each release's own checks with their bad-input cases (3 h 28 min in release run 1.1) |
 | `make signoff-1.0`, `signoff-1.1` | One release alone |
 | `signoff run signoff/kittery_ce_1_1.toml --only lock,design,bench` | 1.1's bench on the patched copy, after `make eco-src` (CI) |
 | `make eco-src`, `eco-synth` | The patched copy in `build/eco/src` and its synthesis |
@@ -218,13 +229,14 @@ link to a folder elsewhere.
 | `make eco-checks` | The project's checks on 1.1's layout, with their bad cases, the port comparison of 1.1's models and the four-state run of the patched RTL |
 | `make eco-lanes` | 1.1's bench at 3, 5 and 6 lanes (outside CI) |
 | `make check-floorplan` | The floorplan and scan-chain check on the placed database (CI) |
-| `make scan-sim`, `check-clocks`, `check-cells` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
+| `make scan-sim`, `check-clocks`, `check-cells`, `own-checks` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
 | `make check-phase-equiv` | `u_phase`'s adder tree and accumulator, RTL against the synthesized netlist, proved by induction; `check-phase-equiv-bad` must see it fail (CI) |
 | `make lanes` | The bench at 3, 5 and 6 lanes against the model (outside CI) |
 | `make congestion` | The routing demand map of the global route |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | What CI runs (`.ci/run`) |
 | `tests/xcheck/run.sh` | Four-state Icarus run: no control output unknown after reset |
+| `python3 scripts/report_excerpt.py REPORT CHECK...` | Copies a sign-off report's verdict, figures and named checks' items into a run record's excerpt; judges nothing |
 
 The abstract LEF and the Liberty models of 1.0 are committed in `views/`,
 and 1.1's in `views/1.1`. `doc/integration.rst` tells the chip team how to
@@ -300,9 +312,9 @@ place and time the block, and what 1.1 changes.
   session. With a second rerun two such sessions held 43 GB on this machine
   and one was killed; 1.0 needed one rerun in runs E to G, and its script
   stays as released. 1.1's stage is rerun by make instead.
-- 1.1's ECO stage needed three runs of its detailed routing in ECO run 1
-  (DRT-1231 on two scan-enable pins of flops that the ECO did not touch),
-  about 18 minutes each; five are allowed, and the cause in the router is
+- 1.1's ECO stage needed three runs of its detailed routing in ECO runs 1
+  and 2 and in release run 1.1 (DRT-1231 on the same two scan-enable pins
+  of flops that the ECO did not touch), about 17 minutes each; five are allowed, and the cause in the router is
   not removed.
 - 1.1's hold margin is 14 ps on an estimate that times the new nets without
   wires and cannot see the coupling that rerouted wires take from their
