@@ -227,6 +227,26 @@ check-clocks-bad: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
 	grep "^FAIL  .* clock nets without parasitics at ff" $(CHECKS)/check_one_net.log
 	@echo "check_clocks failed on the slow clock branch and on missing FF parasitics, as it must"
 
+# 1.0's schedule table is released and is not written again: the offsets that the clock
+# script achieves on the rebuilt layout (its report in build/reports) must equal the table's,
+# every line but the comments. A report with one achieved offset moved by 0.1 ps must fail.
+SCHEDULE_REPORT_1_0 ?= $(BUILD)/reports/skew_schedule.csv
+check-schedule-1.0:
+	diff <(grep -v '^#' constraints/skew_schedule.csv) <(grep -v '^#' $(SCHEDULE_REPORT_1_0))
+	@echo "1.0's layout achieves the offsets of its released schedule table"
+
+check-schedule-1.0-bad:
+	@mkdir -p $(CHECKS)
+	awk -F, -v OFS=, '$$1 == "spectrum_clk" { $$4 = sprintf("%.1f", $$4 - 0.1) } 1' $(SCHEDULE_REPORT_1_0) \
+	  > $(CHECKS)/moved_offset.csv
+	! cmp -s $(SCHEDULE_REPORT_1_0) $(CHECKS)/moved_offset.csv
+	if $(MAKE) --no-print-directory check-schedule-1.0 SCHEDULE_REPORT_1_0=$(CHECKS)/moved_offset.csv \
+	    > $(CHECKS)/moved_offset.log 2>&1; then \
+	  echo "the schedule comparison passed a moved achieved offset"; exit 1; \
+	fi
+	grep "^> spectrum_clk," $(CHECKS)/moved_offset.log
+	@echo "the schedule comparison failed on the moved achieved offset, as it must"
+
 # Hold buffers ahead of most flops and every second cell in SLVT must fail the cell mix,
 # and a floorplan with a fifth of its cells taken out must fail the starting utilization.
 check-cells-bad: $(FINAL_DB) $(FLOORPLAN_DB)
@@ -310,11 +330,11 @@ bench:
 # routing (22 GB): 1.1's build beside 1.0's own checks, 1.0's sign-off run beside 1.1's own
 # checks, then 1.1's sign-off run. Every part runs even when another fails, and the target
 # fails if any did.
-OWN_CHECKS := check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-clocks-bad \
-  check-cells check-cells-bad check-phase-equiv check-phase-equiv-bad
+OWN_CHECKS := check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-schedule-1.0 \
+  check-schedule-1.0-bad check-clocks-bad check-cells check-cells-bad check-phase-equiv check-phase-equiv-bad
 LOGS := $(BUILD)/logs
 
-.PHONY: own-checks signoff-1.0 signoff-1.1
+.PHONY: own-checks signoff-1.0 signoff-1.1 check-schedule-1.0 check-schedule-1.0-bad
 signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
 	@mkdir -p $(LOGS)
 	@failed=""; \
@@ -333,7 +353,7 @@ signoff: $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check UPDATE_SCHEDULE=1 || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed on 1.0:$$failed"; exit 1; fi; \
 	echo "1.0: the project's own checks passed"

@@ -58,6 +58,11 @@ when 1.1's checks ran, so 1.1's table names ``f57f157-dirty``; it is
 committed as the script wrote it. The clean tree had no other change
 (``git status`` after the make: these two tables only).
 
+After the release, ``make own-checks`` was changed to leave 1.0's table
+alone and compare it (``make check-schedule-1.0``, with a bad case that
+moves one achieved offset by 0.1 ps). Both targets ran on this run's build:
+the comparison passed and the bad case failed as it must.
+
 Release 1.1: the ECO
 ====================
 

@@ -23,8 +23,7 @@ clock skew on the macro clock pins.
   same build passed. The figures below come from run G's build at
   `a7e3e64`; later commits change no flow, RTL, constraint or view file of
   1.0. Release run 1.1 rebuilt 1.0 byte for byte and signed it off again.
-- **Release 1.1, signed off.** Release 1.1 is the commit "Release 1.1:
-  release run 1.1 signs off both releases". An ECO on 1.0's routed layout:
+- **Release 1.1, signed off.** Commit `a154da8`. An ECO on 1.0's routed layout:
   a soft symbol component of -512 (the decoder's erasure mark) is sent as
   -511, hold inside the block is repaired to at least 10 ps at SS and FF,
   and the Liberty models give the earliest paths for hold (`eco/`, the
@@ -188,16 +187,20 @@ Closed:
   both passed with its bad case, and `signoff run --release` on 1.1's
   configuration passed on that build.
 - Release 1.1 (the commit is named at the top), cut from release run 1.1.
+- 1.0's schedule table is compared, not written: in release run 1.1,
+  `make signoff` ran 1.0's clock script with `UPDATE_SCHEDULE=1`, as 1.0's
+  own release run did, and rewrote the table's header to name the commit it
+  ran at (its offsets came out as released; that change was not
+  committed). Since `a154da8`, `make own-checks` leaves the table alone and
+  `check-schedule-1.0` compares the offsets achieved on the rebuilt layout
+  with it, with a bad case of one offset moved by 0.1 ps; both were run on
+  release run 1.1's build (pass, and fail as they must), not in a whole
+  `make signoff`.
 
 Open:
 - No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
   out or rest on estimates is listed under Known weaknesses.
 - No sign-off item of 1.1: both releases are signed off.
-- `make signoff` runs 1.0's clock script with `UPDATE_SCHEDULE=1`, as 1.0's
-  release run did, so it writes 1.0's schedule table again with a header
-  that names the commit it ran at (release run 1.1: figures as released,
-  header changed, not committed). 1.0's table should be compared, not
-  written.
 - 7 of the `rtl` check's 43,933 compare points (`u_phase.phi_kept[0]`,
   `rot_phase[0]`, `theta_kept[0]`, three of `u_phase.u_sincos`,
   `u_regs.held_phase[0]`) rest on its 20,000 random cycles and are proved
@@ -229,7 +232,7 @@ link to a folder elsewhere.
 | `make eco-checks` | The project's checks on 1.1's layout, with their bad cases, the port comparison of 1.1's models and the four-state run of the patched RTL |
 | `make eco-lanes` | 1.1's bench at 3, 5 and 6 lanes (outside CI) |
 | `make check-floorplan` | The floorplan and scan-chain check on the placed database (CI) |
-| `make scan-sim`, `check-clocks`, `check-cells`, `own-checks` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
+| `make scan-sim`, `check-clocks`, `check-schedule-1.0`, `check-cells`, `own-checks` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
 | `make check-phase-equiv` | `u_phase`'s adder tree and accumulator, RTL against the synthesized netlist, proved by induction; `check-phase-equiv-bad` must see it fail (CI) |
 | `make lanes` | The bench at 3, 5 and 6 lanes against the model (outside CI) |
 | `make congestion` | The routing demand map of the global route |
