@@ -191,11 +191,11 @@ Closed:
   `make signoff` ran 1.0's clock script with `UPDATE_SCHEDULE=1`, as 1.0's
   own release run did, and rewrote the table's header to name the commit it
   ran at (its offsets came out as released; that change was not
-  committed). Since the commit after `a154da8`, `make own-checks` leaves the table alone and
-  `check-schedule-1.0` compares the offsets achieved on the rebuilt layout
-  with it, with a bad case of one offset moved by 0.1 ps; both were run on
-  release run 1.1's build (pass, and fail as they must), not in a whole
-  `make signoff`.
+  committed). Since the commit after `a154da8`, `make own-checks` leaves
+  the table alone and `check-schedule-1.0` compares the offsets achieved on
+  the rebuilt layout with it, with a bad case of one offset moved by
+  0.1 ps; both were run on release run 1.1's build (pass, and fail as they
+  must), not in a whole `make signoff`.
 
 Open:
 - No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
