@@ -60,8 +60,10 @@ committed as the script wrote it. The clean tree had no other change
 
 After the release, ``make own-checks`` was changed to leave 1.0's table
 alone and compare it (``make check-schedule-1.0``, with a bad case that
-moves one achieved offset by 0.1 ps). Both targets ran on this run's build:
-the comparison passed and the bad case failed as it must.
+moves one achieved offset by 0.1 ps). ``make own-checks`` at ``af4c939``
+then ran in full on this run's build: every check passed, each bad case
+failed as it must, the comparison passed, and the working tree stayed clean
+(``own_checks_1_0_after.txt``).
 
 Release 1.1: the ECO
 ====================

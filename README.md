@@ -194,8 +194,10 @@ Closed:
   committed). Since the commit after `a154da8`, `make own-checks` leaves
   the table alone and `check-schedule-1.0` compares the offsets achieved on
   the rebuilt layout with it, with a bad case of one offset moved by
-  0.1 ps; both were run on release run 1.1's build (pass, and fail as they
-  must), not in a whole `make signoff`.
+  0.1 ps. `make own-checks` at `af4c939` ran in full on release run 1.1's
+  build: every check passed with its bad case, and the table was not
+  written (`runs/release-1.1/own_checks_1_0_after.txt`). A whole
+  `make signoff` has not run since.
 
 Open:
 - No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
