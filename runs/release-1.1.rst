@@ -55,7 +55,7 @@ achieved offsets came out as released; only its header line changed, to
 name ``f57f157`` in place of ``a7e3e64``. That change is not committed: 1.0's
 table stays as released. The same rewrite left the clone's tree modified
 when 1.1's checks ran, so 1.1's table names ``f57f157-dirty``; it is
-committed as the script wrote it. The clean tree had no other change
+committed as the script wrote it. The clone's tree had no other change
 (``git status`` after the make: these two tables only).
 
 After the release, ``make own-checks`` was changed to leave 1.0's table
