@@ -300,4 +300,5 @@ rate). These are the faults that were shown.
        what the step does, and the table keeps placement with the three
        upsized cells that moved listed by name. The stage itself fails when
        any other cell of 1.1 moves.
-     - The sign-off's ``frozen`` check on 1.2 (grade ECO attempt 4).
+     - The sign-off's ``frozen`` check on 1.2 (grade ECO attempt 4, release
+       run 1.2).

@@ -587,8 +587,10 @@ Release 1.2 is release 1.1's block for a chip that runs the clk_core spine at
 1.25 GHz: the chip supplies clk_core at 800 ps, and clk_dec (750 MHz), pclk
 and the scan shift clocks (100 MHz) are unchanged. It is built on 1.1's routed
 layout by a scripted ECO (the plan, section Release 1.2 speed grade). 1.2 is
-not signed off yet: its figures come from a development run (grade ECO
-attempt 4, ``runs/grade-eco.rst``), and its clean release run has not run.
+signed off at 1.25 GHz by release run 1.2 (``runs/release-1.2.rst``), one
+clean ``make signoff`` whose sign-off run of 1.2 and ``--release`` run both
+passed; its figures below come from that run, and grade ECO attempt 4
+(``runs/grade-eco.rst``) built the same layout.
 
 For the chip, 1.2 is 1.1 but for the clock and the views. Function, outline,
 pins and their order, port budgets, the clock tree and the skew schedule are
@@ -610,7 +612,7 @@ for a chip at the faster grade. Each port's arcs were compared with
 the block's own timing at SS and FF, 853 arcs of 233 ports, none optimistic or
 missing.
 
-.. list-table:: Worst slack of 1.2 by mode and corner (grade ECO attempt 4, sign-off run)
+.. list-table:: Worst slack of 1.2 by mode and corner (release run 1.2, sign-off run)
    :header-rows: 1
    :widths: 20 20 30 30
 

@@ -184,6 +184,17 @@ figures on the extracted layout.
      - +13.5 ps at FF (sign-off)
      - 0
      - 0 router markers; deck clean on its sampled windows
+   * - :doc:`release-1.2` (release 1.2)
+     - ``9d2b562`` (1.0, 1.1 by its patches, 1.2 by its ECO)
+     - One clean ``make signoff`` in four rounds: 1.0 and 1.1 rebuilt (release run 1.1's final databases and netlists byte for byte), their own checks, 1.2's ECO (attempt 4's layout byte for byte), views, every 1.2 project check, 1.2's sign-off run (``SIGNOFF PASS``) and ``--release`` on 1.2
+     - 131,133 (patched copy)
+     - 19,148 (final, no fill)
+     - 58.3% (final)
+     - +4.5 at 800 ps (sign-off, every mode and corner)
+     - 0.0
+     - +13.5 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

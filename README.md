@@ -12,8 +12,8 @@ clock skew on the macro clock pins.
 ![Routing layers of the final GDS](runs/closure_g/final_gds_small.png)
 
 **Status.** Releases 1.0 and 1.1 are both signed off at 1.125 GHz. Release
-1.2, the same block at 1.25 GHz, is built and passed its sign-off on a
-development build, but is not signed off: its clean release run has not run.
+1.2, the same block with clk_core at 1.25 GHz, is signed off at that clock by
+release run 1.2.
 
 - **Release 1.0, signed off.** Commit `f4ff724`. Closure run G
   (`runs/closure.rst`, Run G) is one `make signoff` from a clean clone of
@@ -40,16 +40,21 @@ development build, but is not signed off: its clean release run has not run.
   bad case. `signoff run --release` on 1.1's configuration then passed on
   the same build (31 checks). The figures below come from that build; ECO
   runs 1 and 2 built the same layout byte for byte.
-- **Release 1.2, not signed off (clk_core at 1.25 GHz).** Release 1.1's
-  block for a faster modem product: 1.1's function, outline, pins and
-  macros with clk_core at 800 ps (`grade/`, the plan's section Release 1.2
-  speed grade). An ECO on 1.1's routed layout swaps 1,681 cells to SLVT,
-  bypasses two buffer chains, upsizes 8 cells and adds 41 hold buffers.
-  Grade ECO attempt 4 (`runs/grade-eco.rst`), on a build copied from release
-  run 1.1's, ended with every sign-off check passing and every project check
-  passing with its bad case. It is not a release: the clean `make signoff`
-  from an empty build folder, in one piece, and `signoff run --release` on
-  1.2's configuration have not run. No commit is cut as release 1.2.
+- **Release 1.2, signed off with clk_core at 1.25 GHz.** The commit that adds
+  `runs/release-1.2.rst`. Release 1.1's block for a faster modem product:
+  1.1's function, outline, pins and macros with clk_core at 800 ps
+  (`grade/`, the plan's section Release 1.2 speed grade). An ECO on 1.1's
+  routed layout swaps 1,681 cells to SLVT, bypasses two buffer chains,
+  upsizes 8 cells and adds 41 hold buffers. Release run 1.2
+  (`runs/release-1.2.rst`) is one `make signoff` from a clean clone of
+  `9d2b562` into an empty build folder, in one piece (4 h 26 min, four
+  rounds): 1.0 and 1.1 rebuilt byte for byte as release run 1.1 built them
+  (`check-releases`), their own checks, 1.2's ECO, views and sign-off run
+  (`SIGNOFF PASS`, 29 checks; `lock` had no locked copy beside the clone to
+  compare), and every project check of 1.2 with its bad case.
+  `signoff run --release` on 1.2's configuration then passed on the same
+  build, `lock` compared (31 checks). The figures below come from
+  that build; grade ECO attempt 4 built the same layout byte for byte.
 
 ## Targets and results
 
@@ -120,36 +125,37 @@ comes from ECO run 1 (`runs/eco-1.rst`) and the lane counts from
 | Timing models | no better than the block's own timing for setup or hold | 853 arcs of 233 ports at SS and at FF, none optimistic or missing (1.0's FF model fails on 588, hold at `out_valid` by 48 ps) | release run 1.1, `eco-port-arcs` |
 | Other lane counts | bench passes at 3, 5 and 6 lanes | all 12 runs pass | `make eco-lanes` at `395f7ed` |
 
-### Release 1.2 (development, not signed off)
+### Release 1.2 (signed off, clk_core at 1.25 GHz)
 
-Figures from grade ECO attempt 4 (`runs/grade-eco.rst`), whose stage
-script, SDCs and sign-off configuration are those of `6af4a29`: the sign-off run of
-`signoff/kittery_ce_1_2.toml` on that build, recorded in
-`runs/signoff.csv`, and `make grade-checks`. The targets are 1.1's, with
-clk_core at 800 ps in the functional mode and goals on `period_ns` and
-`hold_slack_ns`.
+Figures from release run 1.2 (`runs/release-1.2.rst`), the clean
+`make signoff` at `9d2b562`: its sign-off run of
+`signoff/kittery_ce_1_2.toml`, recorded in `runs/signoff.csv`, and
+`make grade-checks` in the same make; grade ECO attempt 4
+(`runs/grade-eco.rst`) gave the same figures on the same layout. The targets
+are 1.1's, with clk_core at 800 ps in the functional mode and goals on
+`period_ns` and `hold_slack_ns`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | at most 800 ps (goal `period_ns`) | 800 ps | attempt 4, sign-off run |
-| Setup, both modes | met at every corner | +4.5 ps at SS in `func` (worst); +87.9 ps at 888.9 ps | attempt 4, sign-off run; `read_timing.tcl` |
-| Hold, both modes | at least +10 ps at SS and FF | +13.5 ps at FF, +16.3 at TT, +18.1 at SS | attempt 4, sign-off run |
-| Sustained throughput | at most 500 core cycles a block (400 ns) | 499.5 | attempt 4, sign-off `bench` |
-| Function | 1.1's, the locked bench unchanged | all 12 runs pass; `equiv` 6 of 6, `rtl` 7 of 7; gate-level bench 24 of 24 | attempt 4, sign-off run |
-| Coverage, mutants | 90%; both bars | 99.67% of lines, 99.32% of branches; 30 of 30, control draw 17 of 20 | attempt 4, sign-off run |
-| What 1.1 keeps | ports, pins, pin order, outline, clock tree, placement | unchanged but for 3 upsized cells moved; 43 cells added, 1,689 resized, 3,224 nets rerouted | attempt 4, sign-off `frozen` |
-| clk_core insertion | at most 350 ps | 345.2 ps latest sink at SS | attempt 4, `check_clocks` |
-| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS | attempt 4, `check_clocks` |
-| Skew outside the schedule | at most 80 ps | 37.4 ps at SS, 42.5 at FF | attempt 4, `check_clocks` |
-| Scheduled offsets | within 20 ps of intent at SS | -62.4, -54.9, -37.7 against -60, -60, -40 | attempt 4, `check_clocks` |
-| Hold buffers | under 10% of cell area | 2.59% | attempt 4, `check_cells` |
-| SLVT share | at most 28% of cells | 3.64% | attempt 4, `check_cells` |
-| Leakage | reported at TT and SS | 2.51 mW at TT (sign-off, 2.32 of it the macros' typical view); standard cells 0.170 mW at TT, 1.400 mW at SS | attempt 4, sign-off run; `read_timing.tcl` |
-| Power | at the workload at 800 ps | 203.5 mW (estimate) | attempt 4, sign-off run |
-| Static IR drop | 3% a rail | 1.95% (13.7 mV, estimate) | attempt 4, sign-off run |
-| DRC, LVS, routing | clean | as 1.0 | attempt 4, sign-off run |
-| Scan chains | shift through every chain | all 10 pass on the final netlist | attempt 4, `scan-sim` |
-| Timing models | no better than the block's own timing | 853 arcs of 233 ports at SS and at FF, none optimistic or missing | attempt 4, `grade-port-arcs` |
+| clk_core period | at most 800 ps (goal `period_ns`) | 800 ps | release run 1.2, sign-off run |
+| Setup, both modes | met at every corner | +4.5 ps at SS in `func` (worst); +87.9 ps at 888.9 ps | release run 1.2, sign-off run; `read_timing.tcl` |
+| Hold, both modes | at least +10 ps at SS and FF | +13.5 ps at FF, +16.3 at TT, +18.1 at SS | release run 1.2, sign-off run |
+| Sustained throughput | at most 500 core cycles a block (400 ns) | 499.5 | release run 1.2, sign-off `bench` |
+| Function | 1.1's, the locked bench unchanged | all 12 runs pass; `equiv` 6 of 6, `rtl` 7 of 7; gate-level bench 24 of 24 | release run 1.2, sign-off run |
+| Coverage, mutants | 90%; both bars | 99.67% of lines, 99.32% of branches; 30 of 30, control draw 17 of 20 | release run 1.2, sign-off run |
+| What 1.1 keeps | ports, pins, pin order, outline, clock tree, placement | unchanged but for 3 upsized cells moved; 43 cells added, 1,689 resized, 3,224 nets rerouted | release run 1.2, sign-off `frozen` |
+| clk_core insertion | at most 350 ps | 345.2 ps latest sink at SS | release run 1.2, `check_clocks` |
+| Port registers | 280 to 350 ps | all 81 within 288.4 to 341.2 ps at SS | release run 1.2, `check_clocks` |
+| Skew outside the schedule | at most 80 ps | 37.4 ps at SS, 42.5 at FF | release run 1.2, `check_clocks` |
+| Scheduled offsets | within 20 ps of intent at SS | -62.4, -54.9, -37.7 against -60, -60, -40 | release run 1.2, `check_clocks` |
+| Hold buffers | under 10% of cell area | 2.59% | release run 1.2, `check_cells` |
+| SLVT share | at most 28% of cells | 3.64% | release run 1.2, `check_cells` |
+| Leakage | reported at TT and SS | 2.51 mW at TT (sign-off, 2.32 of it the macros' typical view); standard cells 0.170 mW at TT, 1.400 mW at SS | release run 1.2, sign-off run; `read_timing.tcl` |
+| Power | at the workload at 800 ps | 203.5 mW (estimate) | release run 1.2, sign-off run |
+| Static IR drop | 3% a rail | 1.95% (13.7 mV, estimate) | release run 1.2, sign-off run |
+| DRC, LVS, routing | clean | as 1.0 | release run 1.2, sign-off run |
+| Scan chains | shift through every chain | all 10 pass on the final netlist | release run 1.2, `scan-sim` |
+| Timing models | no better than the block's own timing | 853 arcs of 233 ports at SS and at FF, none optimistic or missing | release run 1.2, `grade-port-arcs` |
 
 ## What is closed and what is open
 
@@ -265,21 +271,26 @@ Closed:
   1.1's final databases and netlists equal release run 1.1's
   (`check-releases`, with a bad case). The three sign-off runs together would
   take about five hours, so 1.0's and 1.1's stay in `make signoff-1.0` and
-  `signoff-1.1`. Rounds 3 and 4 ran on attempt 4's build (2,470 s and
-  1,943 s, every part passed, `runs/grade-eco.rst`); the whole make has not
-  run.
+  `signoff-1.1`. Rounds 3 and 4 first ran on attempt 4's build
+  (`runs/grade-eco.rst`).
+- Release run 1.2 (`runs/release-1.2.rst`): the whole `make signoff` at
+  `9d2b562` from a clean clone into an empty build folder, in one piece
+  (8,650 s, 3,965 s, 1,786 s and 1,565 s for the four rounds; peak memory in
+  use 42.7 GiB in round 1). 1.0 and 1.1 came out equal to release run 1.1's
+  final databases and netlists, 1.2 came out as attempt 4's layout byte for
+  byte and ended `SIGNOFF PASS`, and every project check of the three
+  releases passed with its bad case. `signoff run --release` on 1.2's
+  configuration passed on that build.
+- Release 1.2 (the commit is named at the top), cut from release run 1.2.
 
 Open:
 - No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
   out or rest on estimates is listed under Known weaknesses.
 - No sign-off item of 1.1: both releases are signed off.
-- Release 1.2: one clean `make signoff` from an empty build folder, in one
-  piece, ending `SIGNOFF PASS` for 1.2 with every project script passing,
-  then `signoff run --release` on 1.2's configuration, its run record, and
-  the release commit. Until then 1.2 is not signed off. Its setup margin at
-  SS is 4.5 ps.
+- No sign-off item of 1.2: it is signed off at 1.25 GHz. Its setup margin
+  at SS is 4.5 ps (Known weaknesses).
 - 1.2's `rtl` check, like 1.0's and 1.1's, rests 17 of its 43,930 compare
-  points on 20,000 random cycles (grade ECO attempt 4).
+  points on 20,000 random cycles (release run 1.2).
 - 7 of the `rtl` check's 43,933 compare points (`u_phase.phi_kept[0]`,
   `rot_phase[0]`, `theta_kept[0]`, three of `u_phase.u_sincos`,
   `u_regs.held_phase[0]`) rest on its 20,000 random cycles and are proved
@@ -325,7 +336,7 @@ link to a folder elsewhere.
 | `python3 scripts/report_excerpt.py REPORT CHECK...` | Copies a sign-off report's verdict, figures and named checks' items into a run record's excerpt; judges nothing |
 
 The abstract LEF and the Liberty models of 1.0 are committed in `views/`,
-1.1's in `views/1.1` and 1.2's (development) in `views/1.2`. `doc/integration.rst` tells the chip team how to
+1.1's in `views/1.1` and 1.2's in `views/1.2`. `doc/integration.rst` tells the chip team how to
 place and time the block, and what 1.1 changes.
 
 ## Known weaknesses
@@ -421,8 +432,8 @@ place and time the block, and what 1.1 changes.
   SPEF, read again after each step, but the nets that it makes are timed
   without wires until they are routed.
 - 1.2's `[frozen]` table names the three upsized cells that moved, taken
-  from attempt 4; a rebuild that moves other cells fails the check until
-  the list follows it.
+  from attempt 4 (release run 1.2 moved the same three); a rebuild that
+  moves other cells fails the check until the list follows it.
 - The clock and cell scripts take a path left empty as its default, which
   is 1.0's layout: in attempt 4's first start of `grade-checks` they timed
   1.0's layout without failing. The grade's targets now pass the paths
