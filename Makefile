@@ -201,7 +201,8 @@ check-cells: $(FINAL_DB) $(FLOORPLAN_DB)
 
 # A copy of the final layout whose last clock buffers above a west port register and a
 # spectrum bank are delay cells must fail the insertion, port and skew targets. The check
-# must also fail with no FF parasitics file, and with one that holds a single net.
+# must also fail with no FF parasitics file, with one that holds a single net, and with the
+# layout's path given empty (which the script once took as 1.0's layout).
 CHECK_BAD_ENV := $(CHECK_ENV) SCHEDULE_REPORT=$(CHECKS)/skew_schedule.csv SINK_REPORT=$(CHECKS)/clock_sinks.csv
 check-clocks-bad: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
 	@mkdir -p $(CHECKS)
@@ -226,7 +227,12 @@ check-clocks-bad: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
 	  echo "check_clocks passed with FF parasitics of a single net"; exit 1; \
 	fi
 	grep "^FAIL  .* clock nets without parasitics at ff" $(CHECKS)/check_one_net.log
-	@echo "check_clocks failed on the slow clock branch and on missing FF parasitics, as it must"
+	if $(CHECK_BAD_ENV) FINAL_DB= \
+	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_empty_db.log 2>&1; then \
+	  echo "check_clocks passed with its layout path given empty"; exit 1; \
+	fi
+	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_empty_db.log
+	@echo "check_clocks failed on the slow clock branch, on missing FF parasitics and on an empty layout path, as it must"
 
 # 1.0's schedule table is released and is not written again: the offsets that the clock
 # script achieves on the rebuilt layout (its report in build/reports) must equal the table's,
@@ -249,7 +255,8 @@ check-schedule-1.0-bad:
 	@echo "the schedule comparison failed on the moved achieved offset, as it must"
 
 # Hold buffers ahead of most flops and every second cell in SLVT must fail the cell mix,
-# and a floorplan with a fifth of its cells taken out must fail the starting utilization.
+# and a floorplan with a fifth of its cells taken out must fail the starting utilization. The
+# script must also stop with the layout's path given empty.
 check-cells-bad: $(FINAL_DB) $(FLOORPLAN_DB)
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) BAD_DB=$(CHECKS)/extra_hold_and_slvt.odb $(CHECK_TOOL) tests/cases/extra_hold_and_slvt.tcl \
@@ -263,7 +270,11 @@ check-cells-bad: $(FINAL_DB) $(FLOORPLAN_DB)
 	grep -q "^FAIL  SLVT" $(CHECKS)/check_bad_cells.log
 	grep -q "^FAIL  starting utilization" $(CHECKS)/check_bad_cells.log
 	grep "^FAIL" $(CHECKS)/check_bad_cells.log
-	@echo "check_cells failed on the extra hold buffers, the SLVT cells and the shrunk netlist, as it must"
+	if $(CHECK_ENV) FINAL_DB= $(CHECK_TOOL) scripts/check_cells.tcl > $(CHECKS)/check_cells_empty_db.log 2>&1; then \
+	  echo "check_cells passed with its layout path given empty"; exit 1; \
+	fi
+	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_cells_empty_db.log
+	@echo "check_cells failed on the extra hold buffers, the SLVT cells, the shrunk netlist and an empty layout path, as it must"
 
 # Scan shift simulation
 SCAN_DB ?= $(PNR)/11_final.odb

@@ -2,8 +2,16 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
+# A path that is not given takes its default, 1.0's layout. A path that is given empty, as a
+# make variable that expanded to nothing, stops the check: it must not time 1.0's layout in
+# place of the layout that was meant.
 proc input_path {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
+  if {[info exists ::env($name)]} {
+    if {$::env($name) eq ""} {
+      puts "FAIL  input $name is set but empty"
+      puts "check_cells: cannot run"
+      exit 1
+    }
     return $::env($name)
   }
   return $default

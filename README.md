@@ -40,8 +40,8 @@ release run 1.2.
   bad case. `signoff run --release` on 1.1's configuration then passed on
   the same build (31 checks). The figures below come from that build; ECO
   runs 1 and 2 built the same layout byte for byte.
-- **Release 1.2, signed off with clk_core at 1.25 GHz.** The commit that adds
-  `runs/release-1.2.rst`. Release 1.1's block for a faster modem product:
+- **Release 1.2, signed off with clk_core at 1.25 GHz.** Commit `b00481e`.
+  Release 1.1's block for a faster modem product:
   1.1's function, outline, pins and macros with clk_core at 800 ps
   (`grade/`, the plan's section Release 1.2 speed grade). An ECO on 1.1's
   routed layout swaps 1,681 cells to SLVT, bypasses two buffer chains,
@@ -282,6 +282,9 @@ Closed:
   releases passed with its bad case. `signoff run --release` on 1.2's
   configuration passed on that build.
 - Release 1.2 (the commit is named at the top), cut from release run 1.2.
+- After release 1.2: the clock and cell scripts stop on a layout path that
+  is given empty, and `check-clocks-bad` and `check-cells-bad` show it
+  (`runs/release-1.2/empty_path_checks.txt`, on release run 1.2's build).
 
 Open:
 - No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
@@ -434,10 +437,12 @@ place and time the block, and what 1.1 changes.
 - 1.2's `[frozen]` table names the three upsized cells that moved, taken
   from attempt 4 (release run 1.2 moved the same three); a rebuild that
   moves other cells fails the check until the list follows it.
-- The clock and cell scripts take a path left empty as its default, which
-  is 1.0's layout: in attempt 4's first start of `grade-checks` they timed
-  1.0's layout without failing. The grade's targets now pass the paths
-  expanded when used, but the scripts themselves still fall back.
+- The clock and cell scripts still take a path that is not given at all as
+  its default, 1.0's layout, so a target that leaves out a variable times
+  1.0. A path given empty (in attempt 4's first start of `grade-checks` they
+  timed 1.0's layout that way without failing) now stops them, since the
+  commit after release 1.2's; the release runs passed every path
+  explicitly.
 - The stage picture of the final database draws filler cells like the north
   band's cells, so `runs/closure/route.png` (before fill) and the GDS picture
   are the ones to read.
