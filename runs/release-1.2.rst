@@ -301,4 +301,8 @@ Not checked here
   device, and the kit has no antenna rules.
 - Flat timing of 1.2 in a chip was not run.
 - The empty-path fallback of the clock and cell scripts was fixed after this
-  run; the run itself passed every path explicitly.
+  run (``edba88c``); the run itself passed every path explicitly. The
+  changed scripts and their new bad cases then ran on this run's build
+  (``empty_path_checks.txt``): the good checks gave this run's figures, each
+  bad case failed as it must, the new one with ``input FINAL_DB is set but
+  empty``.
