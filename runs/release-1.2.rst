@@ -54,7 +54,12 @@ The machine ran this make about 1.45 times slower than release run 1.1's in
 the flow stages of round 1 (synthesis 390 s against 269, detailed routing
 1,885 s against 1,265, 1.0's ECO stage 2,671 s against 1,811); 1.1's views
 took the same time as there. Round 1's peak of 42.7 GiB was not traced to a
-stage: the sampler keeps only the peak. Nothing else of the project ran
+stage, since the sampler keeps only the peak. In that round 1.0's ECO stage
+ran its detailed routing twice, after DRT-1231 on
+``g_lane[1].u_lane/step_im[2]$_DFF_P_/SI`` as in run G and release run 1.1,
+and its rerun starts from inside the first run's session; two such sessions
+held 43 GB once before (README, Known weaknesses), so that rerun is the
+likely place, not a measured one. Nothing else of the project ran
 during rounds 1 to 3; the two reads of 1.2 below ran at the start of round 4
 (four threads each, into a folder of their own), which costs the round time
 only.

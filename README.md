@@ -289,7 +289,7 @@ Closed:
 Open:
 - No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
   out or rest on estimates is listed under Known weaknesses.
-- No sign-off item of 1.1: both releases are signed off.
+- No sign-off item of 1.1.
 - No sign-off item of 1.2: it is signed off at 1.25 GHz. Its setup margin
   at SS is 4.5 ps (Known weaknesses).
 - 1.2's `rtl` check, like 1.0's and 1.1's, rests 17 of its 43,930 compare
