@@ -189,8 +189,12 @@ FLOORPLAN_DB ?= $(PNR)/2_floorplan.odb
 UPDATE_SCHEDULE ?= 0
 CHECKS := $(BUILD)/checks
 CHECK_SDC ?= $(SDC)
+SKEW_SCHEDULE ?= constraints/skew_schedule.csv
+SCHEDULE_REPORT ?= $(BUILD)/reports/skew_schedule.csv
+SINK_REPORT ?= $(BUILD)/reports/clock_sinks.csv
 CHECK_ENV := env BUILD_DIR=$(BUILD) SDC_FILE=$(CHECK_SDC) FINAL_DB=$(FINAL_DB) SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) \
-  FLOORPLAN_DB=$(FLOORPLAN_DB) UPDATE_SCHEDULE=0
+  FLOORPLAN_DB=$(FLOORPLAN_DB) SKEW_SCHEDULE=$(SKEW_SCHEDULE) SCHEDULE_REPORT=$(SCHEDULE_REPORT) \
+  SINK_REPORT=$(SINK_REPORT) UPDATE_SCHEDULE=0
 CHECK_TOOL := openroad -exit -no_init -threads 4
 
 check-clocks: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
@@ -202,7 +206,7 @@ check-cells: $(FINAL_DB) $(FLOORPLAN_DB)
 # A copy of the final layout whose last clock buffers above a west port register and a
 # spectrum bank are delay cells must fail the insertion, port and skew targets. The check
 # must also fail with no FF parasitics file, with one that holds a single net, and with the
-# layout's path given empty (which the script once took as 1.0's layout).
+# layout's path given empty or not at all (the script once took either as 1.0's layout).
 CHECK_BAD_ENV := $(CHECK_ENV) SCHEDULE_REPORT=$(CHECKS)/skew_schedule.csv SINK_REPORT=$(CHECKS)/clock_sinks.csv
 check-clocks-bad: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
 	@mkdir -p $(CHECKS)
@@ -232,7 +236,12 @@ check-clocks-bad: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
 	  echo "check_clocks passed with its layout path given empty"; exit 1; \
 	fi
 	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_empty_db.log
-	@echo "check_clocks failed on the slow clock branch, on missing FF parasitics and on an empty layout path, as it must"
+	if $(CHECK_BAD_ENV) env -u FINAL_DB \
+	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_no_db.log 2>&1; then \
+	  echo "check_clocks passed with no layout path given"; exit 1; \
+	fi
+	grep "^FAIL  input FINAL_DB is not given" $(CHECKS)/check_no_db.log
+	@echo "check_clocks failed on the slow clock branch, on missing FF parasitics and on an empty or missing layout path, as it must"
 
 # 1.0's schedule table is released and is not written again: the offsets that the clock
 # script achieves on the rebuilt layout (its report in build/reports) must equal the table's,
@@ -256,7 +265,7 @@ check-schedule-1.0-bad:
 
 # Hold buffers ahead of most flops and every second cell in SLVT must fail the cell mix,
 # and a floorplan with a fifth of its cells taken out must fail the starting utilization. The
-# script must also stop with the layout's path given empty.
+# script must also stop with the layout's path given empty or not at all.
 check-cells-bad: $(FINAL_DB) $(FLOORPLAN_DB)
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) BAD_DB=$(CHECKS)/extra_hold_and_slvt.odb $(CHECK_TOOL) tests/cases/extra_hold_and_slvt.tcl \
@@ -274,7 +283,11 @@ check-cells-bad: $(FINAL_DB) $(FLOORPLAN_DB)
 	  echo "check_cells passed with its layout path given empty"; exit 1; \
 	fi
 	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_cells_empty_db.log
-	@echo "check_cells failed on the extra hold buffers, the SLVT cells, the shrunk netlist and an empty layout path, as it must"
+	if $(CHECK_ENV) env -u FINAL_DB $(CHECK_TOOL) scripts/check_cells.tcl > $(CHECKS)/check_cells_no_db.log 2>&1; then \
+	  echo "check_cells passed with no layout path given"; exit 1; \
+	fi
+	grep "^FAIL  input FINAL_DB is not given" $(CHECKS)/check_cells_no_db.log
+	@echo "check_cells failed on the extra hold buffers, the SLVT cells, the shrunk netlist and an empty or missing layout path, as it must"
 
 # Scan shift simulation
 SCAN_DB ?= $(PNR)/11_final.odb
@@ -428,3 +441,6 @@ include flow/views.mk
 include flow/lanes.mk
 include eco/eco.mk
 include grade/grade.mk
+include flow2/flow2.mk
+include flow2/views.mk
+include flow2/trial.mk

@@ -850,6 +850,142 @@ limits, goals on ``period_ns`` (at most 0.800) and ``hold_slack_ns`` (at
 least 0.010), and a ``[frozen]`` table against 1.1's final database that
 keeps ports, pins, pin order, outline and clock tree.
 
+Release 2.0 production base
+===========================
+
+Release 2.0 is the production base of the 1.25 GHz grade. 1.2 reached
+800 ps as an ECO on a layout placed for 888.9 ps, with 4.5 ps of setup
+margin at SS and no spare cells, so any later fix of 1.2 needs new base
+layers. 2.0 places, clocks, repairs and routes 1.1's function afresh with
+clk_core at 800 ps, and puts spare groups into the base so that later fixes
+can be made in metal only. At the chip it replaces 1.2 without change: the
+same outline, pins, pin order, macro placement, SDCs (1.2's), port budgets,
+clock targets and schedule intent.
+
+2.0 has its own build folder (``build/2.0``), design description
+(``build/2.0/design.json``, clk_core period and target 0.8 ns), sign-off
+configuration ``signoff/kittery_ce_2_0.toml`` and schedule table
+``constraints/skew_schedule_2_0.csv``. Releases 1.0, 1.1 and 1.2 keep
+building from their own files, and ``make check-release-inputs`` holds the
+75 files that they build from to their hashes at 1.2's commit.
+
+Source and synthesis
+--------------------
+
+The source is 1.1's patched copy, made again in ``build/2.0/src``. It is
+synthesized with 1.0's settings (``flow/config.mk``: LVT and RVT, adders
+through ABC, hierarchy kept) and 1.2's SDC, so ABC is given 800 ps. The
+netlist is 1.1's gate for gate: only the source-path attributes differ from
+the synthesis at 888.9 ps, since ABC's delay mapping already meets what it
+can see of either period. It starts at 52.87% of the core, and the spares
+add about 0.45 points.
+
+=========================== ============== ============== ==================
+Netlist                     Cells          LVT / RVT      SLVT
+=========================== ============== ============== ==================
+1.1 synthesis (888.9 ps)    131,133        57.0% / 43.0%  0
+2.0 synthesis (800 ps)      131,133        57.0% / 43.0%  0
+1.2 final netlist           137,511                       3.64%
+=========================== ============== ============== ==================
+
+Offering SLVT to ABC was not tried again. At 888.9 ps it made 44% of the
+cells SLVT, against the limit of 28%, for the same worst slack before
+repair, and with ABC's area script it grows the area by far more than the
+one point of starting utilization that the frozen outline leaves. SLVT is
+left to the repair stages, as in 1.0.
+
+Flow
+----
+
+Each stage runs 1.0's script where it serves unchanged and 2.0's own where
+2.0 differs.
+
+============ ============================ ==========================================
+Stage        Script                       Difference from 1.0
+============ ============================ ==========================================
+Floorplan    ``flow/2_floorplan.tcl``     none (the outline is fixed in the script)
+Macros, grid ``flow/3_macros.tcl``,       none
+             ``flow/4_pdn.tcl``
+Placement    ``flow2/5_place.tcl``        spare groups after the chains
+Placed read  ``flow2/5_read.tcl``         new: repaired timing at SS before the tree
+Tree         ``flow2/6_cts.tcl``          spare flops on their unit's free branch
+Repair       ``flow/7_repair.tcl``        none
+Global route ``flow/8_grt.tcl``           none
+Route        ``flow/9_route.tcl``         none
+ECO          ``flow2/10_eco.tcl``         hold to 15 ps below 10 ps; reruns by make
+Final        ``flow/11_final.tcl``        none
+============ ============================ ==========================================
+
+The tree stage is 1.0's file run with one procedure replaced, so that a
+change to 1.0's tree would show in 2.0's as well. The placed read times the
+placed database at SS in functional mode with ideal clocks, after the tie
+split, ``repair_design`` and ``repair_timing`` as the tree and repair
+stages run them, and sorts the misses by start and end unit. It feeds
+nothing, and make goes on to the tree only when its worst slack is within
+40 ps (5%) of the period.
+
+Spare cells
+-----------
+
+A spare group holds two SDFHx1 LVT flops (the design's scan flop), four
+inverters (two x1, two x2), two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1,
+one OAI22x1, one XOR2x1 and one AO22x1, all LVT, and its own TIEHIx1 and
+TIELOx1: 18 cells and 2.09 um2. The NAND2, AOI22 and AO22 inputs sit on the
+group's tie-high net, every other input on its tie-low net, so no tie net
+leaves its group. The flops' D, SI and SE are tied low, so they belong to no
+chain and never shift.
+
+The number of groups is 1% of the standard-cell area over the group's area,
+and at least 80. The placement regions (the four lane strips and the north
+band) get groups in proportion to their cells, and inside a region the
+groups go to the centres of its registers (k-means from farthest-first
+seeds), so every register lies within 26 um of a group's centre and within
+30 um of a spare flop once the group is legalized. A register still out of
+reach gets a group of its own.
+
+Groups are inserted in the placement stage after global placement, the scan
+swap and stitching, and the port buffers, and are legalized once with the
+rest. Their gates, tie cells and tie nets are then ``dont_touch``, so the
+tree stage's ``repair_tie_fanout`` and every repair pass leave them alone.
+The flops stay free, since a ``dont_touch`` flop stops the tree builder
+(ODB-0370). Every spare is set FIRM after legalization, a placed status that
+every later legalization treats as fixed, since ``dont_touch`` does not hold
+a place. The ECO stage locks and releases only PLACED cells, so FIRM spares
+stay FIRM.
+
+A spare is named ``spareNN_UNIT_KIND``, with UNIT the unit whose registers
+lie nearest (``lane0`` to ``lane3`` in the strips). Its flops' clock pins go
+on clk_core at insertion, so the placed design is fully clocked, and the
+tree stage hangs them on that unit's free-running branch, so an ECO that
+takes one into use changes no tree. The clock script counts them as sinks.
+
+``scripts/spare_census.tcl`` takes a census at insertion and on the final
+database (groups and cells by type and region, tie connections, unloaded
+outputs, no spare in a chain, the flops' clock branches, the 30 um rule),
+and the final census must equal the insertion map in every cell, master,
+place and orientation. The views carry the spare map (instance, cell, place,
+group, tie nets) generated from the final database.
+
+Hold
+----
+
+1.0's ECO stage repaired hold on extracted parasitics only when it was
+negative, to a 5 ps margin, and its runs ended at +1.2 to +5.0 ps at FF. 2.0's
+ECO stage repairs hold at FF whenever the extracted figure is under the
+10 ps goal, to a margin of 15 ps. A DRT-1231 stop of its detailed router
+ends the run with status 3 and make runs the stage again in a new session,
+three runs at most, as 1.1's and 1.2's stages do.
+
+Metal-only trial
+----------------
+
+A metal-only change is tried on 2.0's final database in a build folder of
+its own: spare cells are put on a net of one of 2.0's worst paths without a
+change in function, with ``dont_touch`` cleared on them, and the changed
+nets are routed with the incremental router. The trial's own sign-off
+configuration keeps 2.0's base layers, ports, pins, pin order and outline.
+It is a template for a real metal-only ECO and is not a release.
+
 Freeze record
 =============
 

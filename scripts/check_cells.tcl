@@ -2,22 +2,24 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# A path that is not given takes its default, 1.0's layout. A path that is given empty, as a
-# make variable that expanded to nothing, stops the check: it must not time 1.0's layout in
-# place of the layout that was meant.
-proc input_path {name default} {
-  if {[info exists ::env($name)]} {
-    if {$::env($name) eq ""} {
-      puts "FAIL  input $name is set but empty"
-      puts "check_cells: cannot run"
-      exit 1
-    }
-    return $::env($name)
+# Every path is given by make. One that is missing, or given empty as a make variable that
+# expanded to nothing, stops the check, since it must never time another layout in place of
+# the one that was meant.
+proc input_path {name} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL  input $name is not given"
+    puts "check_cells: cannot run"
+    exit 1
   }
-  return $default
+  if {$::env($name) eq ""} {
+    puts "FAIL  input $name is set but empty"
+    puts "check_cells: cannot run"
+    exit 1
+  }
+  return $::env($name)
 }
-set final_db [input_path FINAL_DB $pnr_dir/11_final.odb]
-set floorplan_db [input_path FLOORPLAN_DB $pnr_dir/2_floorplan.odb]
+set final_db [input_path FINAL_DB]
+set floorplan_db [input_path FLOORPLAN_DB]
 
 set failures 0
 proc verdict {ok what} {

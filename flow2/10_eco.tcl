@@ -1,0 +1,195 @@
+# Release 2.0's ECO stage: release 1.0's (flow/10_eco.tcl) with two changes. Hold at FF is
+# repaired whenever the extracted figure is under the 10 ps goal, or under 15 ps when nets
+# are routed again anyway, to a margin of 15 ps, where 1.0 repaired only a negative figure,
+# to 5 ps, and ended at +1.2 to +5.0 ps. A run
+# that the detailed router stops with DRT-1231 lists the pin's cell and exits with status 3,
+# and make runs the stage again in a new session (at most three runs), where 1.0's stage
+# started its next run from inside the failed one and held two sessions at once.
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+read_views 0 {ss ff}
+read_db $pnr_dir/9_route.odb
+set ::clock_tree_built 1
+read_constraints 1
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+routing_resources
+
+# Extracted parasitics
+# The ECO is judged on the routed wires. The extraction rules hold one process corner,
+# which serves SS and FF alike. Extraction drops the router's patches from the database in
+# memory, and the ECO's detailed routing then started from a million violations, so the
+# routed database is extracted in a session of its own.
+set ::env(EXTRACT_DB) $pnr_dir/9_route.odb
+set ::env(EXTRACT_SPEF) $pnr_dir/10_eco_before.spef
+exec openroad -exit -no_init -threads [ord::thread_count] [file join $root flow extract.tcl] \
+  > $pnr_dir/10_eco_extract.log 2>@1
+read_spef -corner ss $pnr_dir/10_eco_before.spef
+read_spef -corner ff $pnr_dir/10_eco_before.spef
+
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set slew_before [sta::max_slew_violation_count]
+utl::info FLW 90 [format "Routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew misses." \
+  $setup_before $hold_before $slew_before]
+set block [ord::get_db_block]
+
+# Run count and the cells whose wires go too (see Pins without access)
+set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set clear_file $pnr_dir/10_eco_clear.txt
+if {$eco_attempt == 1} {
+  file delete $clear_file
+}
+set cleared_cells {}
+if {[file exists $clear_file]} {
+  set cleared_cells [split [string trim [read [set clear_list [open $clear_file]]]] "\n"]
+  close $clear_list
+}
+
+# Clock trim
+# The tree was balanced on placement parasitics. On the extracted layout each port group and
+# each scheduled macro column is brought back to its target by changing the flavour of the
+# buffers ahead of it, which leaves every cell in its place and every wire as it is.
+set trim_report [correct_clock_groups 0]
+foreach line $trim_report {
+  utl::info FLW 93 $line
+}
+set hold_trimmed [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_trimmed [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 94 [format "Trimmed clocks: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF." $setup_trimmed $hold_trimmed]
+
+# Timing ECO
+# Slew and capacitance misses, setup misses at SS and hold misses at FF are mended on the
+# routed layout, by sizing and buffering only: pin swaps, cloning and buffer removal are left out, since they move a
+# load from one routed net to another without a new cell to show it. Cells that are new or
+# resized are legalized around the locked rest. Every net on such a cell loses its wires and
+# is routed again, and every other wire stays.
+# Hold is also repaired to the margin when a setup or slew repair will route nets again,
+# since rerouted wires took 8.3 ps of hold from an untouched endpoint in 1.1's first ECO run.
+set hold_goal 10.0
+set hold_margin 15
+set setup_eco [expr {$setup_trimmed < 0}]
+set slew_eco [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set hold_eco [expr {$hold_trimmed < $hold_goal || (($setup_eco || $slew_eco) && $hold_trimmed < $hold_margin)}]
+if {$setup_eco || $hold_eco || $slew_eco} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  if {$slew_eco} {
+    repair_design -slew_margin 10 -cap_margin 10
+
+    # Constant drivers
+    # Synthesis left a few inverters and buffers behind a tie cell, and repair_design leaves
+    # their constant nets alone, so an INVx1 drove 24 loads with 436 ps of slew at SS. Such a
+    # cell with more than a few loads gets four times the drive.
+    foreach inst [$block getInsts] {
+      if {![regexp {^(INV|BUF)x(?:1|2|3|p[0-9]+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> kind vt]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$output getITerms]] <= 5} {
+        continue
+      }
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          $inst swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+          utl::info FLW 96 "[$inst getName] drives a constant to [expr {[llength [$output getITerms]] - 1}] loads, now ${kind}x4."
+        }
+      }
+    }
+    set setup_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+    set hold_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
+  }
+  if {$setup_eco} {
+    repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+  }
+  if {$hold_eco} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $cleared_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 61 "$name, listed in $clear_file, is not in the design."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 91 "[llength $changed] cells new or resized, [dict size $touched] nets routed again."
+  global_route -end_incremental
+
+  # Pins without access
+  # The detailed router can stop with DRT-1231, a pin without an access point, on a net
+  # that the ECO did not touch (release 1.0's run E: the scan input of a flop of lane 1). A
+  # second detailed routing in the same session started from the first one's half-done wires
+  # and ended with 122 shorts. So the pin's cell is written to a list and the run exits with
+  # status 3; make runs the stage again in a new session, which also destroys the wires of
+  # every net on each listed cell; at most three runs.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    if {$eco_attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      utl::error FLW 60 "Detailed routing of the ECO failed in run $eco_attempt: $message"
+    }
+    set clear_list [open $clear_file a]
+    puts $clear_list [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    close $clear_list
+    utl::warn FLW 62 "Run $eco_attempt: $pin_name has no access point; the stage runs again."
+    exit 3
+  }
+} else {
+  utl::info FLW 92 "No setup miss, no hold under the goal and no design rule miss on the routed layout, so the ECO changes no cell."
+}
+
+write_db $pnr_dir/10_eco.odb
+
+set report [open $pnr_dir/10_eco.rpt w]
+puts $report "Stage 10_eco"
+puts $report ""
+puts $report [format "Before: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew misses (extracted)" \
+  $setup_before $hold_before $slew_before]
+puts $report ""
+puts $report "Clock trim"
+foreach line $trim_report {
+  puts $report "  $line"
+}
+puts $report [format "After the trim: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup_trimmed $hold_trimmed]
+close $report

@@ -1,0 +1,210 @@
+# Release 2.0: the 1.25 GHz grade laid out at speed, with spare cells
+# 2.0 is 1.1's function (1.1's patched copy, as in 1.2) synthesized, placed, clocked,
+# repaired and routed afresh with clk_core at 800 ps on 1.0's floorplan, with spare groups
+# for metal-only ECOs. It has its own build folder, and shares no database with 1.0, 1.1 or
+# 1.2. Its stages run release 1.0's scripts (flow/) where they serve unchanged and 2.0's own
+# (flow2/) where 2.0 differs; no file that 1.0, 1.1 or 1.2 build from is changed
+# (check-release-inputs).
+
+R2 := $(BUILD)/2.0
+R2_SRC := $(R2)/src
+R2_SYNTH := $(R2)/synth
+R2_PNR := $(R2)/pnr
+R2_CHECKS := $(R2)/checks
+R2_CONFIG := signoff/kittery_ce_2_0.toml
+R2_SDC := constraints/kittery_ce_1_2_func.sdc
+R2_SHIFT_SDC := constraints/kittery_ce_1_2_shift.sdc
+R2_SCHEDULE := constraints/skew_schedule_2_0.csv
+R2_RTL = $(addprefix $(R2_SRC)/,$(RTL))
+R2_OPENROAD := env BUILD_DIR=$(R2) SDC_FILE=$(R2_SDC) PYTHON_EXE=$(PYTHON_EXE) \
+  openroad -exit -no_init -threads $(NUM_CORES)
+# Each stage runs 2.0's script where there is one, and 1.0's otherwise.
+r2_script = $(firstword $(wildcard flow2/$(1).tcl) flow/$(1).tcl)
+
+.PHONY: r2-src r2-synth r2-floorplan r2-place r2-read r2-cts r2-repair r2-grt r2-route r2-eco r2-final
+
+# Source: 1.1's patched copy, in 2.0's folder, and 2.0's design description (clk_core at
+# 0.8 ns, the bench without a plusarg of its own, the flow's SDC 1.2's)
+$(STAMPS)/r2_src: FORCE
+	$(call stamp,design.json eco/patched_design.py grade/grade_design.py $(ECO_PATCHES) $(RTL) \
+	  $(wildcard tb/*.sv models/*.v) scripts/lanes_bench.tcl $(R2_SDC),)
+
+$(R2)/design.json: $(STAMPS)/r2_src
+	rm -rf $(R2_SRC)
+	mkdir -p $(R2_SRC)/scripts
+	cp -r rtl tb models design.json $(R2_SRC)/
+	cp scripts/lanes_bench.tcl $(R2_SRC)/scripts/
+	for patch in $(ECO_PATCHES); do patch -s -d $(R2_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	python3 eco/patched_design.py design.json $(R2_SRC) $(R2_SRC)/design.json
+	python3 grade/grade_design.py $(R2_SRC)/design.json $(R2_SDC) $@
+
+r2-src: $(R2)/design.json
+
+# Synthesis for 800 ps
+# 1.0's synthesis settings (flow/config.mk: LVT and RVT, adders through ABC) with the grade's
+# SDC, so that ABC maps for 800 ps.
+R2_ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(R2)/orfs) NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(R2_RTL))" SDC_FILE=$(abspath $(R2_SDC)) DONT_USE_CELLS='$(DONT_USE)'
+
+$(STAMPS)/r2_synth: $(R2)/design.json FORCE
+	$(call stamp,flow/config.mk flow/synth_report.tcl $(R2_RTL) $(R2_SDC),$(DONT_USE) $(NUM_CORES) $(FLOW_HOME))
+
+$(R2_SYNTH)/kittery_ce.v: $(STAMPS)/r2_synth
+	rm -rf $(R2)/orfs $(R2_SYNTH)
+	mkdir -p $(R2_SYNTH)
+	$(call timed,r2_synth,$(R2_ORFS) synth > $(R2_SYNTH)/orfs.log 2>&1 || { tail -40 $(R2_SYNTH)/orfs.log; exit 1; })
+	cp $(R2)/orfs/results/asap7/kittery_ce/base/1_2_yosys.v $@
+	env BUILD_DIR=$(R2) SDC_FILE=$(R2_SDC) openroad -exit -no_init -threads $(NUM_CORES) flow/synth_report.tcl \
+	  > $(R2_SYNTH)/synth_report.log 2>&1 || { tail -20 $(R2_SYNTH)/synth_report.log; exit 1; }
+	cat $(R2_SYNTH)/cells.txt
+
+r2-synth: $(R2_SYNTH)/kittery_ce.v
+
+# Placement stages
+R2_STAGE_INPUTS = flow/common.tcl $(call r2_script,$(1)) $(if $(wildcard flow2/$(1).tcl),$(wildcard flow/$(1).tcl)) $(R2_SDC)
+$(STAMPS)/r2_2_floorplan: $(R2_SYNTH)/kittery_ce.v FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,2_floorplan) $(R2_SYNTH)/kittery_ce.v,$(NUM_CORES))
+$(STAMPS)/r2_3_macros: $(R2_PNR)/2_floorplan.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,3_macros) $(R2_PNR)/2_floorplan.odb,$(NUM_CORES))
+$(STAMPS)/r2_4_pdn: $(R2_PNR)/3_macros.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,4_pdn) $(R2_PNR)/3_macros.odb,$(NUM_CORES))
+$(STAMPS)/r2_5_place: $(R2_PNR)/4_pdn.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,5_place) flow/scan.tcl flow2/spares.tcl $(R2_PNR)/4_pdn.odb,$(NUM_CORES))
+$(STAMPS)/r2_6_cts: $(R2_PNR)/5_place.odb $(R2_PNR)/5_read.rpt FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,6_cts) $(R2_PNR)/5_place.odb,$(NUM_CORES) $(SCHEDULE))
+$(STAMPS)/r2_7_repair: $(R2_PNR)/6_cts.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,7_repair) flow/clock_steps.tcl $(R2_PNR)/6_cts.odb,$(NUM_CORES))
+$(STAMPS)/r2_8_grt: $(R2_PNR)/7_repair.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,8_grt) $(R2_PNR)/7_repair.odb,$(NUM_CORES))
+$(STAMPS)/r2_9_route: $(R2_PNR)/8_grt.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,9_route) $(R2_PNR)/8_grt.odb,$(NUM_CORES))
+$(STAMPS)/r2_10_eco: $(R2_PNR)/9_route.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,10_eco) flow/extract.tcl $(R2_PNR)/9_route.odb,$(NUM_CORES))
+$(STAMPS)/r2_11_final: $(R2_PNR)/10_eco.odb FORCE
+	$(call stamp,$(call R2_STAGE_INPUTS,11_final) $(R2_PNR)/10_eco.odb,$(NUM_CORES))
+
+$(R2_PNR)/2_floorplan.odb: $(STAMPS)/r2_2_floorplan
+$(R2_PNR)/3_macros.odb: $(STAMPS)/r2_3_macros
+$(R2_PNR)/4_pdn.odb: $(STAMPS)/r2_4_pdn
+$(R2_PNR)/5_place.odb: $(STAMPS)/r2_5_place
+$(R2_PNR)/6_cts.odb: $(STAMPS)/r2_6_cts
+$(R2_PNR)/7_repair.odb: $(STAMPS)/r2_7_repair
+$(R2_PNR)/8_grt.odb: $(STAMPS)/r2_8_grt
+$(R2_PNR)/9_route.odb: $(STAMPS)/r2_9_route
+$(R2_PNR)/11_final.odb: $(STAMPS)/r2_11_final
+$(R2_PNR)/%.odb:
+	@mkdir -p $(R2_PNR)
+	$(call timed,r2_$*,$(R2_OPENROAD) $(call r2_script,$*) > $(R2_PNR)/$*.log 2>&1 || { tail -30 $(R2_PNR)/$*.log; exit 1; })
+	@cat $(R2_PNR)/$*.rpt
+
+# Placed read: the tree stage starts only when it passes (flow2/5_read.tcl).
+$(STAMPS)/r2_5_read: $(R2_PNR)/5_place.odb FORCE
+	$(call stamp,flow/common.tcl flow2/5_read.tcl $(R2_PNR)/5_place.odb $(R2_SDC),$(NUM_CORES) $(PLACED_READ_TOLERANCE_PS))
+PLACED_READ_TOLERANCE_PS ?= 40
+$(R2_PNR)/5_read.rpt: $(STAMPS)/r2_5_read
+	@mkdir -p $(R2_PNR)
+	rm -f $@
+	$(call timed,r2_5_read,status=0; env PLACED_READ_TOLERANCE_PS=$(PLACED_READ_TOLERANCE_PS) $(R2_OPENROAD) \
+	  flow2/5_read.tcl > $(R2_PNR)/5_read.log 2>&1 || status=$$?; \
+	  cat $@ 2>/dev/null || tail -30 $(R2_PNR)/5_read.log; \
+	  if [ $$status != 0 ]; then mv -f $@ $@.failed 2>/dev/null; exit 1; fi)
+
+# ECO stage: a run that ends with status 3 has listed a pin without access, and make runs
+# the stage again in a new session, three runs in all at most.
+$(R2_PNR)/10_eco.odb: $(STAMPS)/r2_10_eco
+	@mkdir -p $(R2_PNR)
+	rm -f $@
+	$(call timed,r2_10_eco,for attempt in 1 2 3; do \
+	  status=0; env ECO_ATTEMPT=$$attempt $(R2_OPENROAD) flow2/10_eco.tcl > $(R2_PNR)/10_eco_run$$attempt.log 2>&1 \
+	    || status=$$?; \
+	  [ $$status = 3 ] || break; \
+	done; \
+	[ $$status = 0 ] || { tail -30 $(R2_PNR)/10_eco_run$$attempt.log; exit 1; })
+	@cat $(R2_PNR)/10_eco.rpt
+
+$(R2_PNR)/11_final.v $(R2_PNR)/11_final.def $(R2_PNR)/11_final.spef: $(R2_PNR)/11_final.odb
+
+r2-floorplan: $(R2_PNR)/4_pdn.odb
+r2-place: $(R2_PNR)/5_place.odb
+r2-read: $(R2_PNR)/5_read.rpt
+r2-cts: $(R2_PNR)/6_cts.odb
+r2-repair: $(R2_PNR)/7_repair.odb
+r2-grt: $(R2_PNR)/8_grt.odb
+r2-route: $(R2_PNR)/9_route.odb
+r2-eco: $(R2_PNR)/10_eco.odb
+r2-final: $(R2_PNR)/11_final.odb
+
+# GDS of 2.0, streamed as 1.0's is
+$(R2_PNR)/11_final.gds: $(R2_PNR)/11_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(R2_PNR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(R2_PNR)
+	$(call timed,r2_gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kittery_ce \
+	  -rd in_def=$(R2_PNR)/11_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(R2_PNR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(R2_PNR)/11_gds.log 2>&1 || { tail -20 $(R2_PNR)/11_gds.log; exit 1; })
+
+r2-gds: $(R2_PNR)/11_final.gds
+
+# Routing demand per tile from the global-route guides
+$(R2_PNR)/8_grt.congestion.png: $(R2_PNR)/8_grt.odb scripts/congestion_map.tcl
+	env ROUTED_DB=$< CONGESTION_CSV=$(R2_PNR)/8_grt.congestion.csv CONGESTION_PNG=$@ PYTHON_EXE=$(PYTHON_EXE) \
+	  openroad -exit -no_init scripts/congestion_map.tcl > $(R2_PNR)/8_grt.congestion.log 2>&1
+
+# Inputs of releases 1.0, 1.1 and 1.2
+# Every file that their databases, netlists and views are built from, with its hash at
+# release 1.2's commit (flow2/release_inputs.sha256, written by make release-inputs-list). The
+# check fails on any file that changed or went missing. A copy of the inputs with one
+# character of 1.0's tree stage changed must fail.
+RELEASE_1_2_COMMIT := b00481e
+RELEASE_INPUTS := flow2/release_inputs.sha256
+RELEASE_INPUT_PATHS := flow eco grade rtl tb models design.json constraints/kittery_ce_func.sdc \
+  constraints/kittery_ce_shift.sdc constraints/kittery_ce_1_2_func.sdc constraints/kittery_ce_1_2_shift.sdc \
+  constraints/skew_schedule.csv constraints/skew_schedule_1_1.csv constraints/skew_schedule_1_2.csv \
+  scripts/lanes_bench.tcl scripts/gen_sincos.py
+.PHONY: release-inputs-list check-release-inputs check-release-inputs-bad
+release-inputs-list:
+	{ echo "# Generated by make release-inputs-list from commit $(RELEASE_1_2_COMMIT) (release 1.2)"; \
+	  git ls-tree -r $(RELEASE_1_2_COMMIT) --name-only $(RELEASE_INPUT_PATHS) | while read -r path; do \
+	    echo "$$(git show $(RELEASE_1_2_COMMIT):$$path | sha256sum | cut -d' ' -f1)  $$path"; \
+	  done; } > $(RELEASE_INPUTS)
+
+RELEASE_INPUTS_ROOT ?= .
+check-release-inputs:
+	cd $(RELEASE_INPUTS_ROOT) && grep -v '^#' $(abspath $(RELEASE_INPUTS)) | sha256sum --check --strict --quiet -
+	@echo "The $$(grep -vc '^#' $(RELEASE_INPUTS)) files that releases 1.0, 1.1 and 1.2 build from are as released"
+
+check-release-inputs-bad:
+	rm -rf $(R2_CHECKS)/release_inputs_bad
+	mkdir -p $(R2_CHECKS)/release_inputs_bad
+	grep -v '^#' $(RELEASE_INPUTS) | cut -c67- | tar -cf - -T - | tar -xf - -C $(R2_CHECKS)/release_inputs_bad
+	sed -i '0,/BUFx12f_ASAP7_75t_SL/s//BUFx16f_ASAP7_75t_SL/' $(R2_CHECKS)/release_inputs_bad/flow/6_cts.tcl
+	if $(MAKE) --no-print-directory check-release-inputs RELEASE_INPUTS_ROOT=$(R2_CHECKS)/release_inputs_bad \
+	    > $(R2_CHECKS)/release_inputs_bad.log 2>&1; then \
+	  echo "the input comparison passed a changed tree stage"; exit 1; \
+	fi
+	grep "^flow/6_cts.tcl: FAILED" $(R2_CHECKS)/release_inputs_bad.log
+	@echo "the input comparison failed on the changed tree stage, as it must"
+
+# The phase unit's proof, on 2.0's source and synthesis
+R2_PHASE_EQUIV := PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/phase_equiv/phase_equiv.py \
+  --design $(R2_SRC)/design.json --netlist $(R2_SYNTH)/kittery_ce.v
+.PHONY: r2-phase-equiv r2-phase-equiv-bad r2-early r2-bench
+r2-phase-equiv: $(R2)/design.json $(R2_SYNTH)/kittery_ce.v
+	@mkdir -p $(R2_CHECKS)/phase_equiv
+	$(R2_PHASE_EQUIV) --out $(R2_CHECKS)/phase_equiv/good > $(R2_CHECKS)/phase_equiv/good.log 2>&1; status=$$?; \
+	  cat $(R2_CHECKS)/phase_equiv/good.log; exit $$status
+
+r2-phase-equiv-bad: $(R2)/design.json $(R2_SYNTH)/kittery_ce.v
+	@mkdir -p $(R2_CHECKS)/phase_equiv
+	if $(R2_PHASE_EQUIV) --bad --out $(R2_CHECKS)/phase_equiv/bad > $(R2_CHECKS)/phase_equiv/bad.log 2>&1; then \
+	  echo "phase_equiv passed a rewired flip-flop"; exit 1; \
+	fi
+	grep -qx "FAIL  1 pairs in the compared registers' fan-in not proved: .st.total_re_gold" $(R2_CHECKS)/phase_equiv/bad.log
+	@echo "phase_equiv failed on the rewired flip-flop, as it must"
+
+r2-early: $(R2_PNR)/5_place.odb
+	signoff run $(R2_CONFIG) --early $(R2_PNR)/5_place.odb
+
+r2-bench: $(R2)/design.json
+	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants --out $(R2)/bench_signoff
