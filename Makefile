@@ -347,17 +347,22 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Full sign-off
-# Rebuilds release 1.0 to GDS and its hand-off views, release 1.1's ECO on 1.0's final layout
-# (eco/eco.mk) and release 1.2's ECO on 1.1's (grade/grade.mk), and signs off 1.2: the
-# sign-off command with --record, and the project's own checks with their bad cases. The
-# three releases' sign-off runs in one make would take about five hours, so 1.0 and 1.1 are
-# not signed off here. Their final databases and netlists must instead equal those of release
-# run 1.1 (check-releases), and make signoff-1.0 and signoff-1.1 keep their sign-off runs.
-# The work runs in four rounds, so that no sign-off run shares the machine with a detailed
-# router: 1.0's build; 1.1's build beside 1.0's own checks; 1.2's build beside 1.1's own
-# checks; 1.2's sign-off run beside 1.2's own checks. Each round's wall time and the
-# machine's peak memory go to build/logs/rounds.txt. Every part runs even when another fails,
-# and the target fails if any did.
+# make signoff is release 2.0's release run: 2.0 from synthesis to GDS and its views, its own
+# checks with their bad cases, the metal-only trial, and 2.0's sign-off run with --record, in
+# rounds so that no sign-off run shares the machine with a detailed router (flow2/flow2.mk).
+#
+# make release-run-1.2 is release run 1.2's make: it rebuilds release 1.0 to GDS and its
+# hand-off views, release 1.1's ECO on 1.0's final layout (eco/eco.mk) and release 1.2's ECO
+# on 1.1's (grade/grade.mk), and signs off 1.2: the sign-off command with --record, and the
+# project's own checks with their bad cases. The three releases' sign-off runs in one make
+# would take about five hours, so 1.0 and 1.1 are not signed off here. Their final databases
+# and netlists must instead equal those of release run 1.1 (check-releases), and make
+# signoff-1.0 and signoff-1.1 keep their sign-off runs. The work runs in four rounds, so
+# that no sign-off run shares the machine with a detailed router: 1.0's build; 1.1's build
+# beside 1.0's own checks; 1.2's build beside 1.1's own checks; 1.2's sign-off run beside
+# 1.2's own checks. Each round's wall time and the machine's peak memory go to
+# build/logs/rounds.txt. Every part runs even when another fails, and the target fails if
+# any did. The two lines share no database, and together they take longer than a session.
 OWN_CHECKS := check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-clocks check-schedule-1.0 \
   check-schedule-1.0-bad check-clocks-bad check-cells check-cells-bad check-phase-equiv check-phase-equiv-bad
 LOGS := $(BUILD)/logs
@@ -365,9 +370,9 @@ FAILED := $(LOGS)/failed.txt
 ROUND := scripts/round.sh
 RELEASE_1_0 := $(PNR)/11_final.gds $(PNR)/11_final_gds.png $(PNR)/8_grt.congestion.png views
 
-.PHONY: own-checks signoff-1.0 signoff-1.1 signoff-1.2 check-schedule-1.0 check-schedule-1.0-bad \
+.PHONY: own-checks signoff-1.0 signoff-1.1 signoff-1.2 check-schedule-1.0 check-schedule-1.0-bad release-run-1.2 \
   signoff-round-1 signoff-round-2 signoff-round-3 signoff-round-4
-signoff:
+release-run-1.2:
 	@mkdir -p $(LOGS)
 	@rm -f $(FAILED) $(LOGS)/rounds.txt
 	@touch $(FAILED)
@@ -442,5 +447,6 @@ include flow/lanes.mk
 include eco/eco.mk
 include grade/grade.mk
 include flow2/flow2.mk
+include flow2/spares.mk
 include flow2/views.mk
 include flow2/trial.mk

@@ -6,7 +6,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the fix now in the plan (or why there is none), and the
 test or run that covers it. Bench runs are named by their ``+test`` value.
-Rows 12 to 14 came from a second reading of the plan.
+Rows 12 to 14 came from a second reading of the plan. Rows 26 to 33 came from a
+reading of release 2.0's plan before its first full run.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +303,76 @@ rate). These are the faults that were shown.
        any other cell of 1.1 moves.
      - The sign-off's ``frozen`` check on 1.2 (grade ECO attempt 4, release
        run 1.2).
+   * - 26
+     - Release 2.0's plan, read before the first full run. The spare flops'
+       clock pins were never connected: SDFHx1's CLK is ``USE CLOCK`` and the
+       insertion took signal pins only, so placement stopped with 162
+       unclocked register pins (FLW-0003).
+     - High
+     - The insertion connects clock pins too. The placed design is then fully
+       clocked for ``check_setup``.
+     - ``make r2-place`` (``check_constraints``); the insertion census line
+       on the flops' clock.
+   * - 27
+     - The metal-only trial could not disconnect a spare's input from its
+       tie net, which is ``dont_touch`` (ODB-0372), and a real ECO on the base
+       would meet the same.
+     - High
+     - The trial clears ``dont_touch`` on the spare and on its tie net for the
+       change and sets it again on the tie net. The integration notes give the
+       same steps for a real ECO.
+     - The trial's run (``make r2-trial``).
+   * - 28
+     - Every lane register is gated, so the lanes had no free-running branch
+       for their spares, and a north group among the east port's ``clk_dec``
+       registers was named after ``u_east`` and got a ``clk_core`` branch of
+       its own (42 clock cells for 100 spare flops).
+     - Medium
+     - A group takes the unit of its nearest ``clk_core`` registers only, so
+       no ``clk_core`` branch is named after a ``clk_dec`` unit. Each lane's
+       spares get a free-running branch of the lane's own, as the plan states.
+       Spare flops are all on ``clk_core``, so a fix in a ``clk_dec`` or
+       ``pclk`` register needs a gate-level workaround or new base layers; the
+       README lists this.
+     - The tree stage's branch list (FLW-0042); the final census's clock
+       branch line.
+   * - 29
+     - The placed read times with ideal clocks, so it cannot see what the
+       tree costs the core reset's fan-out: in 1.2 the path from
+       ``u_rst_core/rst`` into the FIFO's free count launched 47.6 ps late,
+       since the tree pads the reset's two-flop group up to the latest group.
+     - Medium
+     - The read gates the tree on the classes that it can see, and the reset
+       class is judged after the tree, where the repair stage times it with
+       the tree's clocks.
+     - ``7_repair.rpt`` and the final worst paths in the 2.0 run record.
+   * - 30
+     - Hold at FF could end under 10 ps from the flow: the ECO stage repaired
+       hold only under 10 ps, but routed nets again for setup or slew misses
+       at any hold figure, and 1.1's first ECO run lost 8.3 ps on an
+       untouched endpoint to rerouted neighbours.
+     - Medium
+     - Whenever the ECO stage routes nets again, it also repairs hold under
+       15 ps, to 15 ps.
+     - ``10_eco.rpt``, ``11_final.rpt`` and the sign-off's ``hold_slack_ns``.
+   * - 31
+     - 2.0 had no leakage figure at SS, since its final stage is 1.0's.
+     - Low
+     - ``make r2-final-read`` times the final layout in each mode and corner
+       in sessions of their own and gives the leakage of each corner.
+     - ``build/2.0/read``, in the run record.
+   * - 32
+     - The plan's reach (26 um) and group area (2.09 um2) were wrong: a
+       group's centre could move by 8.5 um on the diagonal, and a group is
+       2.114 um2.
+     - Low
+     - The move is held to a radius of 5 um and the plan gives the bound and
+       the area. The census judges the 30 um rule by centre distance.
+     - The insertion and final censuses.
+   * - 33
+     - The trial took side loads without looking at their slack, so a spare
+       buffer could fail setup on them, and it recorded no layers.
+     - Low
+     - The trial takes only side loads with 50 ps of setup slack or more, and
+       reports the wiring of the rerouted nets by layer before and after.
+     - ``13_trial.rpt``.

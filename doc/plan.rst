@@ -909,8 +909,8 @@ Macros, grid ``flow/3_macros.tcl``,       none
 Placement    ``flow2/5_place.tcl``        spare groups after the chains
 Placed read  ``flow2/5_read.tcl``         new: repaired timing at SS before the tree
 Tree         ``flow2/6_cts.tcl``          spare flops on their unit's free branch
-Repair       ``flow/7_repair.tcl``        none
-Global route ``flow/8_grt.tcl``           none
+Repair       ``flow2/7_repair.tcl``       a flavour pass after the setup repair
+Global route ``flow2/8_grt.tcl``          a flavour pass after the setup repair
 Route        ``flow/9_route.tcl``         none
 ECO          ``flow2/10_eco.tcl``         hold to 15 ps below 10 ps; reruns by make
 Final        ``flow/11_final.tcl``        none
@@ -919,10 +919,24 @@ Final        ``flow/11_final.tcl``        none
 The tree stage is 1.0's file run with one procedure replaced, so that a
 change to 1.0's tree would show in 2.0's as well. The placed read times the
 placed database at SS in functional mode with ideal clocks, after the tie
-split, ``repair_design`` and ``repair_timing`` as the tree and repair
-stages run them, and sorts the misses by start and end unit. It feeds
-nothing, and make goes on to the tree only when its worst slack is within
-40 ps (5%) of the period.
+split and the repairs that 2.0's tree and repair stages make, and sorts the
+misses by start and end unit. It feeds nothing, and make goes on to the
+tree only when its worst slack is within 40 ps (5%) of the period.
+
+With 1.0's repairs the read missed by 67.6 ps on 421 endpoints, in the
+classes that 1.2's read found: the lanes' weight-to-product multipliers, the
+training unit's twiddle paths, the pilot multiplier (from ``pilot_word`` and
+``sample_first``), the CORDIC's carries and the accumulator's select from
+``acc_fresh``. Their cells were half RVT, and the sizer buffers and resizes
+before it changes a flavour. A pass of flavour swaps alone after the setup
+repair, to a 20 ps margin (10 ps after global routing), closed the same read
+at +17.4 ps for 1,011 more SLVT cells, 2.5% of all. The repair and global
+route stages of 2.0 therefore end their setup repair with that pass. Run
+before the setup repair instead, the pass left 142 ps for the other moves,
+which ended at -8.1 ps. The core reset's fan-out into the FIFO's free count
+depends on the tree (the reset synchronizer's group is padded to the latest
+group), so it is judged after the tree, where the repair stage sees the
+tree's clocks.
 
 Spare cells
 -----------
@@ -930,7 +944,7 @@ Spare cells
 A spare group holds two SDFHx1 LVT flops (the design's scan flop), four
 inverters (two x1, two x2), two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1,
 one OAI22x1, one XOR2x1 and one AO22x1, all LVT, and its own TIEHIx1 and
-TIELOx1: 18 cells and 2.09 um2. The NAND2, AOI22 and AO22 inputs sit on the
+TIELOx1: 18 cells in a row of 7.83 um, 2.114 um2. The NAND2, AOI22 and AO22 inputs sit on the
 group's tie-high net, every other input on its tie-low net, so no tie net
 leaves its group. The flops' D, SI and SE are tied low, so they belong to no
 chain and never shift.
@@ -939,9 +953,12 @@ The number of groups is 1% of the standard-cell area over the group's area,
 and at least 80. The placement regions (the four lane strips and the north
 band) get groups in proportion to their cells, and inside a region the
 groups go to the centres of its registers (k-means from farthest-first
-seeds), so every register lies within 26 um of a group's centre and within
-30 um of a spare flop once the group is legalized. A register still out of
-reach gets a group of its own.
+seeds), and a register more than 20 um from every centre gets a group of its
+own. Each centre then moves by at most 5 um to the emptiest spot nearby,
+since a group dropped on a crowded register cluster left the legalizer
+without a site in reach (DPL-0017). The flops lie within 4 um of their
+group's centre, so every register lies within 30 um of a spare flop, centre
+to centre.
 
 Groups are inserted in the placement stage after global placement, the scan
 swap and stitching, and the port buffers, and are legalized once with the
@@ -953,8 +970,10 @@ every later legalization treats as fixed, since ``dont_touch`` does not hold
 a place. The ECO stage locks and releases only PLACED cells, so FIRM spares
 stay FIRM.
 
-A spare is named ``spareNN_UNIT_KIND``, with UNIT the unit whose registers
-lie nearest (``lane0`` to ``lane3`` in the strips). Its flops' clock pins go
+A spare is named ``spareNN_UNIT_KIND``, with UNIT the unit whose
+``clk_core`` registers lie nearest (``lane0`` to ``lane3`` in the strips).
+Every lane register is gated, so each lane's spares get a free-running
+branch of the lane's own. Its flops' clock pins go
 on clk_core at insertion, so the placed design is fully clocked, and the
 tree stage hangs them on that unit's free-running branch, so an ECO that
 takes one into use changes no tree. The clock script counts them as sinks.

@@ -1,7 +1,7 @@
-# Release 2.0's ECO stage: release 1.0's (flow/10_eco.tcl) with two changes. Hold at FF is
-# repaired whenever the extracted figure is under the 10 ps goal, or under 15 ps when nets
-# are routed again anyway, to a margin of 15 ps, where 1.0 repaired only a negative figure,
-# to 5 ps, and ended at +1.2 to +5.0 ps. A run
+# Release 2.0's ECO stage: release 1.0's (flow/10_eco.tcl) with three changes. Hold at FF is
+# repaired whenever the extracted figure is under the 10 ps goal, or under the margin when
+# nets are routed again anyway, to a margin of 20 ps, where 1.0 repaired only a negative
+# figure, to 5 ps, and ended at +1.2 to +5.0 ps. Setup under 10 ps gets a flavour pass. A run
 # that the detailed router stops with DRT-1231 lists the pin's cell and exits with status 3,
 # and make runs the stage again in a new session (at most three runs), where 1.0's stage
 # started its next run from inside the failed one and held two sessions at once.
@@ -65,9 +65,14 @@ utl::info FLW 94 [format "Trimmed clocks: setup WNS %.1f ps at SS, hold WNS %.1f
 # is routed again, and every other wire stays.
 # Hold is also repaired to the margin when a setup or slew repair will route nets again,
 # since rerouted wires took 8.3 ps of hold from an untouched endpoint in 1.1's first ECO run.
+# With a margin of 15 ps, 2.0's first routed ECO ended at 8.9 ps on a scan input whose new
+# hold buffer had read 15 ps on estimated wires, so the margin is 20 ps. Setup under 10 ps
+# gets a flavour pass to that margin first: at +4.0 ps after that ECO, the CORDIC's carry
+# paths left no room for the sign-off's own reading.
 set hold_goal 10.0
-set hold_margin 15
-set setup_eco [expr {$setup_trimmed < 0}]
+set hold_margin 20
+set setup_margin 10
+set setup_eco [expr {$setup_trimmed < $setup_margin}]
 set slew_eco [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 set hold_eco [expr {$hold_trimmed < $hold_goal || (($setup_eco || $slew_eco) && $hold_trimmed < $hold_margin)}]
 if {$setup_eco || $hold_eco || $slew_eco} {
@@ -103,6 +108,7 @@ if {$setup_eco || $hold_eco || $slew_eco} {
     set hold_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
   }
   if {$setup_eco} {
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -max_passes 50 -verbose
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal -verbose
   }

@@ -1,7 +1,7 @@
 # Placed read of release 2.0
 # The placed database is timed at SS in functional mode with ideal clocks, after the repairs
-# that 2.0's tree and repair stages make: the ties split, design rules repaired, flavours
-# swapped and setup repaired. Nothing here feeds the flow. make goes on to the tree only
+# that 2.0's tree and repair stages make: the ties split, design rules and setup repaired,
+# flavours swapped. Nothing here feeds the flow. make goes on to the tree only
 # when the worst slack is within PLACED_READ_TOLERANCE_PS (40 ps, 5% of the period).
 
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -20,9 +20,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 estimate_parasitics -placement
 set after_design [sta::time_sta_ui [sta::worst_slack_cmd max]]
-repair_timing -setup -sequence vt_swap -setup_margin 20 -repair_tns 100 -max_passes 200 -verbose
-set after_swaps [sta::time_sta_ui [sta::worst_slack_cmd max]]
 repair_timing -setup -repair_tns 10 -max_passes 200 -verbose
+set after_default [sta::time_sta_ui [sta::worst_slack_cmd max]]
+repair_timing -setup -sequence vt_swap -setup_margin 20 -repair_tns 100 -max_passes 200 -verbose
 detailed_placement
 estimate_parasitics -placement
 set end [area_summary]
@@ -30,7 +30,7 @@ set end [area_summary]
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set report [open $pnr_dir/5_read.rpt w]
 puts $report "Placed read: setup at SS, functional mode, ideal clocks, placement parasitics, after the"
-puts $report "tie split, repair_design, the flavour pass and repair_timing -setup as 2.0's tree and repair stages run them"
+puts $report "tie split, repair_design, repair_timing -setup and the flavour pass as 2.0's tree and repair stages run them"
 puts $report ""
 puts $report [format "Cells            %d before, %d after (%+.1f%% area)" [dict get $start count] [dict get $end count] \
   [expr {100.0 * ([dict get $end cells] / [dict get $start cells] - 1)}]]
@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "SLVT             %d cells, %.2f%%" $slvt [expr {100.0 * $slvt / [dict get $end count]}]]
 puts $report [format "After repair_design: WNS %.1f ps" $after_design]
-puts $report [format "After the flavour pass: WNS %.1f ps" $after_swaps]
+puts $report [format "After repair_timing: WNS %.1f ps, then the flavour pass" $after_default]
 timing_summary $report
 
 # Failing endpoints by unit and by the start's unit

@@ -1,5 +1,5 @@
-# Release 2.0's global-route stage: release 1.0's (flow/8_grt.tcl) with a flavour pass ahead
-# of the setup repair, as in 2.0's repair stage, to a margin of 10 ps on the routes.
+# Release 2.0's global-route stage: release 1.0's (flow/8_grt.tcl) with a flavour pass after
+# the setup repair, as in 2.0's repair stage, to a margin of 10 ps on the routes.
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 read_views 0 {ss ff}
@@ -19,8 +19,8 @@ estimate_parasitics -global_routing
 # more and the changed nets are routed again. The setup pass is held to the worst tenth of
 # the endpoints, as after the tree.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -max_passes 100 -verbose
 repair_timing -setup -repair_tns 10 -max_passes 100 -verbose
+repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -max_passes 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 global_route -start_incremental
 detailed_placement

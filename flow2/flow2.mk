@@ -208,3 +208,111 @@ r2-early: $(R2_PNR)/5_place.odb
 
 r2-bench: $(R2)/design.json
 	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants --out $(R2)/bench_signoff
+
+# Timing of the final layout, each mode and corner in a session of its own, with the
+# sign-off's reading of the clock gates; the summaries give leakage at each corner.
+R2_READ_RUNS := func_ss func_tt func_ff shift_ss shift_ff
+$(R2)/read/%/summary.txt: $(R2_PNR)/11_final.odb $(R2_PNR)/11_final.spef grade/read_timing.tcl
+	@mkdir -p $(R2)/read
+	env BUILD_DIR=$(R2) READ_DB=$(R2_PNR)/11_final.odb READ_SPEF=$(R2_PNR)/11_final.spef \
+	  READ_SDC=constraints/kittery_ce_1_2_$(word 1,$(subst _, ,$*)).sdc READ_CORNER=$(word 2,$(subst _, ,$*)) \
+	  READ_OUT=$(R2)/read/$* READ_WORST=20 openroad -exit -no_init -threads 4 grade/read_timing.tcl \
+	  > $(R2)/read/$*.log 2>&1 || { tail -20 $(R2)/read/$*.log; exit 1; }
+
+.PHONY: r2-final-read
+r2-final-read: $(foreach run,$(R2_READ_RUNS),$(R2)/read/$(run)/summary.txt)
+	@for run in $(R2_READ_RUNS); do echo "== $$run"; cat $(R2)/read/$$run/summary.txt; done
+
+# Project checks on the layout of 2.0
+# The same scripts as 1.x's, on 2.0's database, netlist, parasitics, SDC and chains, each
+# writing into 2.0's folder. The clock script writes the achieved offsets into 2.0's own
+# schedule table, whose header names the run (make r2-checks R2_RUN="...").
+R2_RUN ?= an unnamed run
+R2_CHECK_VARS = CHECK_SDC=$(R2_SDC) FINAL_DB=$(R2_PNR)/11_final.odb SPEF_SS=$(R2_PNR)/11_final.spef \
+  SPEF_FF=$(R2_PNR)/11_final.spef FLOORPLAN_DB=$(R2_PNR)/2_floorplan.odb CHECKS=$(R2_CHECKS) \
+  SKEW_SCHEDULE=$(R2_SCHEDULE) SCHEDULE_REPORT=$(R2)/reports/skew_schedule.csv \
+  SINK_REPORT=$(R2)/reports/clock_sinks.csv SCHEDULE_COMMAND="make r2-checks" \
+  SCHEDULE_LAYOUT="the routed layout of $(R2_RUN), 2.0's flow from synthesis," \
+  SCAN_DB=$(R2_PNR)/11_final.odb SCAN_NETLIST=$(R2_PNR)/11_final.v SCAN_CHAINS=$(R2_PNR)/scan_chains.csv \
+  SCAN_SIM=$(R2)/scan_sim
+R2_OWN_CHECKS := check-clocks check-clocks-bad check-cells check-cells-bad scan-sim scan-sim-bad
+R2_CHECKS_HERE := check-release-inputs check-release-inputs-bad r2-xcheck r2-phase-equiv r2-phase-equiv-bad \
+  r2-check-floorplan r2-check-floorplan-bad r2-spare-census r2-spare-census-bad r2-spare-census-final \
+  r2-schedule-intent r2-schedule-intent-bad r2-port-arcs r2-port-arcs-bad r2-lef-pins r2-lef-pins-bad r2-final-read
+
+.PHONY: r2-xcheck r2-schedule-intent r2-schedule-intent-bad r2-layout r2-build r2-checks
+
+r2-xcheck: $(R2)/design.json
+	tests/xcheck/run.sh $(abspath $(R2_SRC))/rtl
+
+# 2.0 keeps 1.2's schedule groups and intended offsets.
+r2-schedule-intent:
+	diff <(grep -v '^#' $(GRADE_SCHEDULE) | cut -d, -f1-3) <(grep -v '^#' $(R2_SCHEDULE) | cut -d, -f1-3)
+	@echo "2.0's schedule table keeps 1.2's groups and intended offsets"
+
+# A copy of 2.0's table with one intended offset moved by 5 ps must fail.
+r2-schedule-intent-bad:
+	@mkdir -p $(R2_CHECKS)
+	sed '0,/^spectrum_clk,\([^,]*\),-60,/s//spectrum_clk,\1,-55,/' $(R2_SCHEDULE) > $(R2_CHECKS)/moved_intent.csv
+	if $(MAKE) --no-print-directory r2-schedule-intent R2_SCHEDULE=$(R2_CHECKS)/moved_intent.csv \
+	    > $(R2_CHECKS)/moved_intent.log 2>&1; then \
+	  echo "the schedule comparison passed a moved intended offset"; exit 1; \
+	fi
+	grep -q '^> spectrum_clk,.*,-55$$' $(R2_CHECKS)/moved_intent.log
+	@echo "the schedule comparison failed on the moved intended offset, as it must"
+
+r2-layout: $(R2_PNR)/11_final.gds $(R2_PNR)/11_final_gds.png $(R2_PNR)/8_grt.congestion.png
+r2-build: $(R2)/design.json r2-layout r2-views
+
+r2-checks: $(R2)/design.json r2-layout
+	@failed=""; \
+	for check in $(R2_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(R2_CHECK_VARS) UPDATE_SCHEDULE=1 || failed="$$failed $$check"; \
+	done; \
+	for check in $(R2_CHECKS_HERE); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Failed on 2.0:$$failed"; exit 1; fi; \
+	echo "The project's own checks passed on 2.0"
+
+# Picture of the routing layers, with the spare groups marked
+$(R2_PNR)/11_final_gds.png: $(R2_PNR)/11_final.gds $(R2)/views/kittery_ce_spares.csv flow2/marked_picture.py
+	klayout -zz -rd gds=$< -rd spares=$(R2)/views/kittery_ce_spares.csv -rd png=$@ -r flow2/marked_picture.py \
+	  > $(R2_PNR)/11_final_gds_png.log 2>&1 || { tail -5 $(R2_PNR)/11_final_gds_png.log; exit 1; }
+
+# Release run of 2.0 (make signoff)
+# Four rounds, so that no sign-off run shares the machine with a detailed router: 2.0's
+# build to GDS and views; 2.0's own checks beside the trial's layout; 2.0's sign-off run
+# with --record beside the trial's timing and clock reads; the trial's sign-off run. Each
+# round's wall time and the machine's peak memory go to build/logs/rounds.txt. Every part
+# runs even when another fails, and the target fails if any did.
+.PHONY: signoff r2-round-1 r2-round-2 r2-round-3 r2-round-4
+signoff:
+	@mkdir -p $(LOGS)
+	@rm -f $(FAILED) $(LOGS)/rounds.txt
+	@touch $(FAILED)
+	-@$(ROUND) "1: 2.0 build" $(LOGS)/rounds.txt $(MAKE) --no-print-directory r2-round-1
+	-@$(ROUND) "2: 2.0 checks, trial layout" $(LOGS)/rounds.txt $(MAKE) --no-print-directory r2-round-2
+	-@$(ROUND) "3: 2.0 sign-off, trial reads" $(LOGS)/rounds.txt $(MAKE) --no-print-directory r2-round-3
+	-@$(ROUND) "4: trial sign-off" $(LOGS)/rounds.txt $(MAKE) --no-print-directory r2-round-4
+	@cat $(LOGS)/rounds.txt
+	@if [ -s $(FAILED) ]; then echo "Failed:$$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
+	@echo "Release 2.0: sign-off, the project's own checks and the metal-only trial passed"
+
+r2-round-1:
+	$(MAKE) --no-print-directory r2-build || echo " 2.0:build" >> $(FAILED)
+
+r2-round-2:
+	$(MAKE) --no-print-directory r2-checks > $(LOGS)/own-checks-2.0.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory r2-trial-layout || echo " trial:layout" >> $(FAILED); \
+	wait $$checks || echo " 2.0:checks" >> $(FAILED); \
+	cat $(LOGS)/own-checks-2.0.log
+
+r2-round-3:
+	$(MAKE) --no-print-directory r2-trial-timing r2-trial-clocks > $(LOGS)/trial-reads.log 2>&1 & reads=$$!; \
+	signoff run $(R2_CONFIG) --record || echo " 2.0:signoff" >> $(FAILED); \
+	wait $$reads || echo " trial:reads" >> $(FAILED); \
+	cat $(LOGS)/trial-reads.log
+
+r2-round-4:
+	$(MAKE) --no-print-directory r2-trial-signoff || echo " trial:signoff" >> $(FAILED)

@@ -1,11 +1,28 @@
 # Floorplan and scan check of a placed Kittery-CE database
 
-set root [file normalize [file join [file dirname [info script]] ..]]
-if {[info exists ::env(FLOORPLAN_DB)]} {
-  set database $::env(FLOORPLAN_DB)
-} else {
-  set database $root/build/pnr/5_place.odb
+# Inputs
+# A missing or empty setting stops the check before it reads anything, so that no default
+# database can stand in for it.
+proc input {name {required 1}} {
+  if {![info exists ::env($name)]} {
+    if {!$required} {
+      return ""
+    }
+    puts "FAIL  input $name is not given"
+    exit 1
+  }
+  if {$::env($name) eq ""} {
+    puts "FAIL  input $name is set but empty"
+    exit 1
+  }
+  if {![file readable $::env($name)]} {
+    puts "FAIL  input $name $::env($name) does not exist"
+    exit 1
+  }
+  return $::env($name)
 }
+set database [input FLOORPLAN_DB]
+set spare_map [input SPARE_MAP 0]
 read_db $database
 
 set block [ord::get_db_block]
@@ -332,13 +349,55 @@ verdict [expr {$high == 0}] "no wire above $top_signal_layer ($high found)"
 # the reset synchronizers. Each chain is walked back from its scan_out pin through SI pins,
 # past any buffers that repair put on the scan wires, to its scan_in pin. Chains 0 to 7 are
 # equal within one flop, and every scan flop lies in exactly one chain with SE on scan_en.
+# Spare flops, when a spare map is given, are counted apart and must stay out of every chain.
+set spare_flops {}
+set spare_missing {}
+if {$spare_map ne ""} {
+  set handle [open $spare_map]
+  set header_seen 0
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+      continue
+    }
+    if {!$header_seen} {
+      set header_seen 1
+      if {![string match instance,cell,* $line]} {
+        puts "FAIL  input SPARE_MAP $spare_map does not start with the map header"
+        exit 1
+      }
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 11} {
+      puts "FAIL  input SPARE_MAP $spare_map holds an unparsed line: $line"
+      exit 1
+    }
+    set name [lindex $fields 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend spare_missing $name
+    } elseif {[regexp {_ff[0-9]+$} $name]} {
+      dict set spare_flops $name 0
+    }
+  }
+  close $handle
+  if {!$header_seen} {
+    puts "FAIL  input SPARE_MAP $spare_map holds no map header"
+    exit 1
+  }
+  verdict [expr {[llength $spare_missing] == 0}] \
+    "every spare of the map in the database ([llength $spare_missing] missing) [lrange $spare_missing 0 4]"
+}
+
 set scan_flops {}
 set kept_out 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   regsub -all {\\} [$inst getName] {} name
-  if {[string match SDFH* $master]} {
+  if {[dict exists $spare_flops [$inst getName]]} {
+    continue
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[string match DFFHQN* $master] && [regexp {/u_[a-z_]*sync/stage1} $name]} {
     incr kept_out
@@ -348,8 +407,9 @@ foreach inst [$block getInsts] {
     lappend plain "$name ($master)"
   }
 }
+set spare_part [expr {$spare_map eq "" ? "" : "[dict size $spare_flops] spare kept out of the chains, "}]
 verdict [expr {[llength $plain] == 0}] \
-  "flops: [dict size $scan_flops] scan, $kept_out synchronizer stages kept out, [llength $plain] others [lrange $plain 0 4]"
+  "flops: [dict size $scan_flops] scan, $spare_part$kept_out synchronizer stages kept out, [llength $plain] others [lrange $plain 0 4]"
 
 proc chain_driver {net} {
   while {$net ne "NULL"} {
@@ -397,12 +457,20 @@ for {set chain 0} {$chain < 10} {incr chain} {
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set length 0
   set flop [chain_driver $out_net]
-  while {$flop ne "" && [dict exists $scan_flops [$flop getName]]} {
-    if {[dict get $scan_flops [$flop getName]] != 0} {
-      lappend broken "chain $chain meets [$flop getName] twice"
-      break
+  while {$flop ne "" && ([dict exists $scan_flops [$flop getName]] || [dict exists $spare_flops [$flop getName]])} {
+    if {[dict exists $spare_flops [$flop getName]]} {
+      if {[dict get $spare_flops [$flop getName]] != 0} {
+        lappend broken "chain $chain meets [$flop getName] twice"
+        break
+      }
+      dict set spare_flops [$flop getName] [expr {$chain + 1}]
+    } else {
+      if {[dict get $scan_flops [$flop getName]] != 0} {
+        lappend broken "chain $chain meets [$flop getName] twice"
+        break
+      }
+      dict set scan_flops [$flop getName] [expr {$chain + 1}]
     }
-    dict set scan_flops [$flop getName] [expr {$chain + 1}]
     if {[buffered_source [[$flop findITerm SE] getNet]] ne $scan_enable} {
       lappend broken "[$flop getName] SE is off scan_en"
     }
@@ -447,6 +515,15 @@ set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*
 verdict [expr {[llength $broken] == 0}] "ten chains from scan_in to scan_out, lengths $lengths [lrange $broken 0 3]"
 verdict [expr {$spread <= 1}] "chains 0 to 7 within one flop of each other (spread $spread)"
 verdict [expr {$unchained == 0}] "every scan flop in a chain ($unchained outside)"
+if {$spare_map ne ""} {
+  set chained {}
+  dict for {name chain} $spare_flops {
+    if {$chain != 0} {
+      lappend chained "$name (chain [expr {$chain - 1}])"
+    }
+  }
+  verdict [expr {[llength $chained] == 0}] "no spare flop in a chain ([llength $chained] in chains) [join [lrange $chained 0 4] {, }]"
+}
 
 # Supplies
 set floating {}
