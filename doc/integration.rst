@@ -652,6 +652,60 @@ view, and the standard cells leak 0.170 mW at TT and 1.400 mW at SS (1.1:
 0.150 and 1.310), since 3.64% of the cells are now SLVT. All of these rest
 on the macros' typical-only view and are estimates.
 
+Release 2.0, the production base of the 1.25 GHz grade
+=======================================================
+
+Release 2.0 replaces 1.2 at the chip without change. It has 1.2's function,
+outline, pins and pin order, macro placement, SDCs, port budgets, clock
+targets and schedule intent, and its abstract LEF has the same pins as 1.2's
+(``make r2-lef-pins`` compares them). Unlike 1.2, which is an ECO on a
+layout placed for 888.9 ps, 2.0 is placed, clocked, repaired and routed
+afresh with clk_core at 800 ps (the plan, section Release 2.0 production
+base), and it carries spare cells for metal-only fixes.
+
+2.0's views are built by ``make r2-views`` into ``build/2.0/views/`` with
+1.1's generators: the GDS, the abstract LEF, setup and hold models at SS, TT
+and FF with the block's derates, the netlists, the SPEF, the SDCs (1.2's),
+2.0's skew schedule table (``constraints/skew_schedule_2_0.csv``, 1.2's
+groups and intended offsets with the offsets achieved on 2.0's layout) and
+the spare map. The LEF and the models are committed under ``views/2.0/``.
+Each model is written in a session with only its corner's libraries loaded.
+
+Spare cells
+-----------
+
+The block holds 81 spare groups, each of two SDFHx1 flops, four inverters,
+two BUFx2, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and an AO22 (all
+LVT), with a tie-high and a tie-low of its own. The groups sit among the
+registers of every unit, the lane strips included, so every register lies
+within 30 um of a spare flop. ``kittery_ce_spares.csv`` lists each spare's
+instance, cell, place, orientation, group, unit, region and tie nets, and is
+read back from the final database by ``scripts/spare_census.tcl``.
+
+Every spare input sits on its group's tie nets and every output is
+unloaded. The spare flops are clocked by clk_core, on the free-running
+branch of their unit (their own branch in each lane, where every register is
+gated), with D, SI and SE tied low, so they belong to no scan chain. Spare
+gates, tie cells and tie nets are ``dont_touch``, and every spare is FIRM, so
+no legalization moves it. No spare flop sits on clk_dec or pclk: a fix in the
+east port's or the APB side's registers cannot take a spare flop.
+
+A metal-only ECO on 2.0 takes spares into use as ``flow2/trial.tcl`` does:
+
+#. Read 2.0's final database and its SPEF, and start an incremental global
+   route (``global_route -start_incremental``).
+#. Clear ``dont_touch`` on each spare taken into use and on the tie net that
+   its input leaves, disconnect that input, set ``dont_touch`` on the tie net
+   again, and connect the spare to the nets of the fix.
+#. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``),
+   end the incremental route (``global_route -end_incremental``) and run
+   ``detailed_route``. If it stops with DRT-1231 on a pin that the change did
+   not touch, run again in a new session with that cell's nets routed again
+   too (make allows three runs).
+#. Keep the fill, extract, and judge the result with a sign-off
+   configuration whose ``[frozen]`` table starts from 2.0's final database
+   and keeps ``base_layers``, ports, pins, pin order and outline.
+
 Measured figures
 ================
 

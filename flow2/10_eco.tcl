@@ -1,14 +1,23 @@
 # Release 2.0's ECO stage: release 1.0's (flow/10_eco.tcl) with three changes. Hold at FF is
 # repaired whenever the extracted figure is under the 10 ps goal, or under the margin when
-# nets are routed again anyway, to a margin of 20 ps, where 1.0 repaired only a negative
-# figure, to 5 ps, and ended at +1.2 to +5.0 ps. Setup under 10 ps gets a flavour pass. A run
+# nets are routed again anyway, to a margin of 15 ps, in two passes, where 1.0 repaired only
+# a negative figure, to 5 ps, and ended at +1.2 to +5.0 ps. Setup under 10 ps gets a
+# flavour pass. A run
 # that the detailed router stops with DRT-1231 lists the pin's cell and exits with status 3,
 # and make runs the stage again in a new session (at most three runs), where 1.0's stage
 # started its next run from inside the failed one and held two sessions at once.
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 read_views 0 {ss ff}
-read_db $pnr_dir/9_route.odb
+# Passes
+# The first pass starts from the routed database. A second pass, in a session of its own,
+# starts from the first one's result and reads it extracted again: where rerouted wires took
+# hold under the goal, it repairs those endpoints and routes them. In 2.0's first routed ECO
+# one scan input ended at 8.9 ps after the repair had read 15 ps on estimated wires, and a
+# margin of 20 ps in one pass asked for 10,000 hold buffers.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_input [expr {$eco_pass == 1 ? "9_route.odb" : "10_eco_pass[expr {$eco_pass - 1}].odb"}]
+read_db $pnr_dir/$eco_input
 set ::clock_tree_built 1
 read_constraints 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -19,12 +28,12 @@ routing_resources
 # which serves SS and FF alike. Extraction drops the router's patches from the database in
 # memory, and the ECO's detailed routing then started from a million violations, so the
 # routed database is extracted in a session of its own.
-set ::env(EXTRACT_DB) $pnr_dir/9_route.odb
-set ::env(EXTRACT_SPEF) $pnr_dir/10_eco_before.spef
+set ::env(EXTRACT_DB) $pnr_dir/$eco_input
+set ::env(EXTRACT_SPEF) $pnr_dir/10_eco_pass${eco_pass}_before.spef
 exec openroad -exit -no_init -threads [ord::thread_count] [file join $root flow extract.tcl] \
-  > $pnr_dir/10_eco_extract.log 2>@1
-read_spef -corner ss $pnr_dir/10_eco_before.spef
-read_spef -corner ff $pnr_dir/10_eco_before.spef
+  > $pnr_dir/10_eco_pass${eco_pass}_extract.log 2>@1
+read_spef -corner ss $pnr_dir/10_eco_pass${eco_pass}_before.spef
+read_spef -corner ff $pnr_dir/10_eco_pass${eco_pass}_before.spef
 
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -35,7 +44,7 @@ set block [ord::get_db_block]
 
 # Run count and the cells whose wires go too (see Pins without access)
 set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
-set clear_file $pnr_dir/10_eco_clear.txt
+set clear_file $pnr_dir/10_eco_pass${eco_pass}_clear.txt
 if {$eco_attempt == 1} {
   file delete $clear_file
 }
@@ -65,12 +74,10 @@ utl::info FLW 94 [format "Trimmed clocks: setup WNS %.1f ps at SS, hold WNS %.1f
 # is routed again, and every other wire stays.
 # Hold is also repaired to the margin when a setup or slew repair will route nets again,
 # since rerouted wires took 8.3 ps of hold from an untouched endpoint in 1.1's first ECO run.
-# With a margin of 15 ps, 2.0's first routed ECO ended at 8.9 ps on a scan input whose new
-# hold buffer had read 15 ps on estimated wires, so the margin is 20 ps. Setup under 10 ps
-# gets a flavour pass to that margin first: at +4.0 ps after that ECO, the CORDIC's carry
-# paths left no room for the sign-off's own reading.
+# Setup under 10 ps gets a flavour pass to that margin first: at +4.0 ps after 2.0's first
+# routed ECO, the CORDIC's carry paths left no room for the sign-off's own reading.
 set hold_goal 10.0
-set hold_margin 20
+set hold_margin 15
 set setup_margin 10
 set setup_eco [expr {$setup_trimmed < $setup_margin}]
 set slew_eco [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
@@ -104,7 +111,7 @@ if {$setup_eco || $hold_eco || $slew_eco} {
         }
       }
     }
-    set setup_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+    set setup_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
     set hold_eco [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
   }
   if {$setup_eco} {
@@ -115,10 +122,23 @@ if {$setup_eco || $hold_eco || $slew_eco} {
   if {$hold_eco} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
   }
+  # A flavour swap keeps the cell's footprint and pins, so the cell stays locked and its
+  # nets keep their wires. Only new and resized cells are legalized and routed again.
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    set kept [expr {[dict exists $before $name] && [dict get $before $name] eq $master}]
+    if {!$kept && [dict exists $before $name]} {
+      regsub {_ASAP7_75t_(SL|L|R)$} [dict get $before $name] {} old_base
+      regsub {_ASAP7_75t_(SL|L|R)$} $master {} new_base
+      if {$old_base eq $new_base} {
+        set kept 1
+        incr swapped
+      }
+    }
+    if {$kept} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -126,6 +146,7 @@ if {$setup_eco || $hold_eco || $slew_eco} {
       lappend changed $inst
     }
   }
+  utl::info FLW 98 "$swapped cells changed flavour only and keep their wires."
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -169,7 +190,7 @@ if {$setup_eco || $hold_eco || $slew_eco} {
   # status 3; make runs the stage again in a new session, which also destroys the wires of
   # every net on each listed cell; at most three runs.
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $pnr_dir/10_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $pnr_dir/10_eco_pass${eco_pass}.drc.rpt -droute_end_iter 64 -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {$failed} {
     if {$eco_attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
@@ -185,10 +206,10 @@ if {$setup_eco || $hold_eco || $slew_eco} {
   utl::info FLW 92 "No setup miss, no hold under the goal and no design rule miss on the routed layout, so the ECO changes no cell."
 }
 
-write_db $pnr_dir/10_eco.odb
+write_db $pnr_dir/10_eco_pass${eco_pass}.odb
 
-set report [open $pnr_dir/10_eco.rpt w]
-puts $report "Stage 10_eco"
+set report [open $pnr_dir/10_eco_pass${eco_pass}.rpt w]
+puts $report "Stage 10_eco, pass $eco_pass"
 puts $report ""
 puts $report [format "Before: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew misses (extracted)" \
   $setup_before $hold_before $slew_before]

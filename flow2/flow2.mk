@@ -35,8 +35,8 @@ $(R2)/design.json: $(STAMPS)/r2_src
 	cp -r rtl tb models design.json $(R2_SRC)/
 	cp scripts/lanes_bench.tcl $(R2_SRC)/scripts/
 	for patch in $(ECO_PATCHES); do patch -s -d $(R2_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	python3 eco/patched_design.py design.json $(R2_SRC) $(R2_SRC)/design.json
-	python3 grade/grade_design.py $(R2_SRC)/design.json $(R2_SDC) $@
+	python3 eco/patched_design.py design.json $(R2_SRC) $(R2)/patched_design.json
+	python3 grade/grade_design.py $(R2)/patched_design.json $(R2_SDC) $@
 
 r2-src: $(R2)/design.json
 
@@ -110,17 +110,23 @@ $(R2_PNR)/5_read.rpt: $(STAMPS)/r2_5_read
 	  cat $@ 2>/dev/null || tail -30 $(R2_PNR)/5_read.log; \
 	  if [ $$status != 0 ]; then mv -f $@ $@.failed 2>/dev/null; exit 1; fi)
 
-# ECO stage: a run that ends with status 3 has listed a pin without access, and make runs
-# the stage again in a new session, three runs in all at most.
+# ECO stage, in two passes, each in sessions of its own: the second reads the first one's
+# result extracted again and mends the hold that rerouted wires took. A run that ends with
+# status 3 has listed a pin without access, and make runs that pass again in a new session,
+# three runs in all at most.
 $(R2_PNR)/10_eco.odb: $(STAMPS)/r2_10_eco
 	@mkdir -p $(R2_PNR)
-	rm -f $@
-	$(call timed,r2_10_eco,for attempt in 1 2 3; do \
-	  status=0; env ECO_ATTEMPT=$$attempt $(R2_OPENROAD) flow2/10_eco.tcl > $(R2_PNR)/10_eco_run$$attempt.log 2>&1 \
-	    || status=$$?; \
-	  [ $$status = 3 ] || break; \
-	done; \
-	[ $$status = 0 ] || { tail -30 $(R2_PNR)/10_eco_run$$attempt.log; exit 1; })
+	rm -f $@ $(R2_PNR)/10_eco_pass*.odb
+	$(call timed,r2_10_eco,for pass in 1 2; do \
+	  for attempt in 1 2 3; do \
+	    status=0; env ECO_PASS=$$pass ECO_ATTEMPT=$$attempt $(R2_OPENROAD) flow2/10_eco.tcl \
+	      > $(R2_PNR)/10_eco_pass$${pass}_run$$attempt.log 2>&1 || status=$$?; \
+	    [ $$status = 3 ] || break; \
+	  done; \
+	  [ $$status = 0 ] || { tail -30 $(R2_PNR)/10_eco_pass$${pass}_run$$attempt.log; exit 1; }; \
+	done)
+	cat $(R2_PNR)/10_eco_pass1.rpt $(R2_PNR)/10_eco_pass2.rpt > $(R2_PNR)/10_eco.rpt
+	cp $(R2_PNR)/10_eco_pass2.odb $@
 	@cat $(R2_PNR)/10_eco.rpt
 
 $(R2_PNR)/11_final.v $(R2_PNR)/11_final.def $(R2_PNR)/11_final.spef: $(R2_PNR)/11_final.odb

@@ -316,24 +316,31 @@ link to a folder elsewhere.
 | `make gds` | Everything to `build/pnr/11_final.gds` |
 | `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, both SDCs and the skew schedule |
 | `make picture` | The routing layers of the GDS drawn to `build/pnr/11_final_gds.png` |
-| `make signoff` | All three releases built from a clean checkout in four rounds: 1.0 to GDS and its views, 1.1's ECO and views, 1.2's ECO and views; 1.0's and 1.1's own checks, `check-releases` against release run 1.1, and 1.2's sign-off run with `--record` and own checks (round times and peak memory in `build/logs/rounds.txt`) |
+| `make signoff` | Release 2.0's release run from a clean checkout in four rounds: 2.0 from synthesis to GDS, its views and picture; 2.0's own checks beside the metal-only trial's layout; 2.0's sign-off run with `--record` beside the trial's timing and clock reads; the trial's sign-off run (round times and peak memory in `build/logs/rounds.txt`) |
+| `make release-run-1.2` | Release run 1.2's make: all three 1.x releases built from a clean checkout in four rounds: 1.0 to GDS and its views, 1.1's ECO and views, 1.2's ECO and views; 1.0's and 1.1's own checks, `check-releases` against release run 1.1, and 1.2's sign-off run with `--record` and own checks. It shares no database with 2.0's run, and the two together take longer than a session |
+| `make r2-place`, `r2-read`, `r2-final` | 2.0's source, synthesis and stages in `build/2.0` (`flow2/flow2.mk`): placement with the spares, the placed read that gates the tree, and the stages to the final database |
+| `make r2-build`, `r2-views` | 2.0's layout, GDS, marked picture and views in `build/2.0/views`, the spare map among them |
+| `make r2-checks` | The project's checks on 2.0's layout with their bad cases: clocks, cells, scan shift, spare censuses, floorplan and scan with spares, schedule intent, port comparison of the models, LEF pins against 1.2's, the phase-register proof, the four-state run, the input hashes of 1.x and the timing of each mode and corner |
+| `make r2-trial` | The metal-only trial on 2.0's final database in `build/2.0/trial`, with its timing, clock and sign-off runs |
+| `signoff run signoff/kittery_ce_2_0.toml --only lock,design,bench` | 2.0's bench on its patched copy, after `make r2-src` (CI) |
+| `make check-release-inputs` | The 75 files that 1.0, 1.1 and 1.2 build from, against their hashes at `b00481e`; `check-release-inputs-bad` must see a changed file fail (CI) |
 | `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` | One release's sign-off run and own checks |
 | `make grade-read` | 1.1's final layout timed under 1.2's SDCs, each mode and corner in a session of its own, and the misses at SS sorted (`grade/read.py`) |
 | `make grade-layout`, `grade-views` | 1.2's ECO stage, final stage, GDS and marked picture in `build/grade/pnr`, and its views in `build/grade/views` |
 | `make grade-checks` | The project's checks on 1.2's layout with their bad cases, 1.2's schedule table, the port comparison of 1.2's models and the four-state run |
 | `make check-releases` | 1.0's and 1.1's final databases and netlists against release run 1.1's hashes; `check-releases-bad` must see a changed netlist fail |
-| `signoff run signoff/kittery_ce_1_1.toml --only lock,design,bench` | 1.1's bench on the patched copy, after `make eco-src` (CI) |
+| `signoff run signoff/kittery_ce_1_1.toml --only lock,design,bench` | 1.1's bench on the patched copy, after `make eco-src` |
 | `make eco-src`, `eco-synth` | The patched copy in `build/eco/src` and its synthesis |
 | `make eco-layout` | 1.1's ECO stage, final stage, GDS and the marked layout picture in `build/eco/pnr` |
 | `make eco-views` | 1.1's views in `build/eco/views`: GDS, abstract LEF, setup and hold Liberty at SS, TT and FF, netlists, SPEF, both SDCs and 1.1's schedule table |
 | `make eco-checks` | The project's checks on 1.1's layout, with their bad cases, the port comparison of 1.1's models and the four-state run of the patched RTL |
 | `make eco-lanes` | 1.1's bench at 3, 5 and 6 lanes (outside CI) |
-| `make check-floorplan` | The floorplan and scan-chain check on the placed database (CI) |
+| `make check-floorplan` | The floorplan and scan-chain check on 1.0's placed database; CI runs 2.0's, `r2-check-floorplan`, with the spare map, and `r2-spare-census` |
 | `make scan-sim`, `check-clocks`, `check-schedule-1.0`, `check-cells`, `own-checks` | The project's own checks on the final layout, and `-bad` targets that must see them fail |
-| `make check-phase-equiv` | `u_phase`'s adder tree and accumulator, RTL against the synthesized netlist, proved by induction; `check-phase-equiv-bad` must see it fail (CI) |
+| `make check-phase-equiv` | `u_phase`'s adder tree and accumulator, RTL against the synthesized netlist, proved by induction; `check-phase-equiv-bad` must see it fail (`r2-phase-equiv` on 2.0's synthesis in CI) |
 | `make lanes` | The bench at 3, 5 and 6 lanes against the model (outside CI) |
 | `make congestion` | The routing demand map of the global route |
-| `make early` | `signoff run --early` on the placed database |
+| `make early`, `r2-early` | `signoff run --early` on 1.0's or 2.0's placed database (2.0's in CI) |
 | `make ci` | What CI runs (`.ci/run`) |
 | `tests/xcheck/run.sh` | Four-state Icarus run: no control output unknown after reset |
 | `python3 scripts/report_excerpt.py REPORT CHECK...` | Copies a sign-off report's verdict, figures and named checks' items into a run record's excerpt; judges nothing |
@@ -437,12 +444,10 @@ place and time the block, and what 1.1 changes.
 - 1.2's `[frozen]` table names the three upsized cells that moved, taken
   from attempt 4 (release run 1.2 moved the same three); a rebuild that
   moves other cells fails the check until the list follows it.
-- The clock and cell scripts still take a path that is not given at all as
-  its default, 1.0's layout, so a target that leaves out a variable times
-  1.0. A path given empty (in attempt 4's first start of `grade-checks` they
-  timed 1.0's layout that way without failing) now stops them, since the
-  commit after release 1.2's; the release runs passed every path
-  explicitly.
+- The clock, cell and floorplan scripts stop on a layout path given empty
+  or not at all (the clock and cell scripts since the commit after release
+  1.2's, the 'not at all' case since release 2.0's work); before that, a
+  path left out timed 1.0's layout.
 - The stage picture of the final database draws filler cells like the north
   band's cells, so `runs/closure/route.png` (before fill) and the GDS picture
   are the ones to read.
