@@ -904,8 +904,8 @@ Each stage runs 1.0's script where it serves unchanged and 2.0's own where
 Stage        Script                       Difference from 1.0
 ============ ============================ ==========================================
 Floorplan    ``flow/2_floorplan.tcl``     none (the outline is fixed in the script)
-Macros, grid ``flow/3_macros.tcl``,       none
-             ``flow/4_pdn.tcl``
+Macros, pins ``flow2/3_macros.tcl``      the lane strips keep 1.0's height
+Grid         ``flow/4_pdn.tcl``           none
 Placement    ``flow2/5_place.tcl``        spare groups after the chains
 Placed read  ``flow2/5_read.tcl``         new: repaired timing at SS before the tree
 Tree         ``flow2/6_cts.tcl``          spare flops on their unit's free branch
@@ -916,8 +916,14 @@ ECO          ``flow2/10_eco.tcl``         hold to 15 ps below 10 ps; reruns by m
 Final        ``flow/11_final.tcl``        none
 ============ ============================ ==========================================
 
-The tree stage is 1.0's file run with one procedure replaced, so that a
-change to 1.0's tree would show in 2.0's as well. The placed read times the
+The macro stage and the tree stage are 1.0's files run with one line and
+one procedure replaced, so that a change to 1.0's would show in 2.0's as
+well. 1.0's macro stage sizes the lane strips from the netlist's cell areas,
+and the west and east pins start at the strips' top. 1.1's netlist came out
+one row shorter (115.8 um against 116.1), which moved 118 west and east pins
+by up to 0.29 um in development run 1, so 2.0's strips keep 1.0's 430 rows
+and its pins equal 1.2's. The placed database's pins are compared with
+1.2's abstract LEF in CI (``make r2-placed-pins``). The placed read times the
 placed database at SS in functional mode with ideal clocks, after the tie
 split and the repairs that 2.0's tree and repair stages make, and sorts the
 misses by start and end unit. It feeds nothing, and make goes on to the

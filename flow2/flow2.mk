@@ -322,3 +322,13 @@ r2-round-3:
 
 r2-round-4:
 	$(MAKE) --no-print-directory r2-trial-signoff || echo " trial:signoff" >> $(FAILED)
+
+# Pins of the placed database against 1.2's abstract LEF, so that a change of the outline or
+# of any pin shows before routing (CI); r2-lef-pins compares the final views.
+$(R2_PNR)/5_place_pins.lef: $(R2_PNR)/5_place.odb scripts/pins_lef.tcl
+	env PINS_DB=$< PINS_LEF=$@ openroad -exit -no_init scripts/pins_lef.tcl > $(R2_PNR)/5_place_pins.log 2>&1 \
+	  || { tail -5 $(R2_PNR)/5_place_pins.log; exit 1; }
+
+.PHONY: r2-placed-pins
+r2-placed-pins: $(R2_PNR)/5_place_pins.lef
+	python3 scripts/lef_pins.py $< views/1.2/kittery_ce.lef

@@ -13,7 +13,8 @@ clock skew on the macro clock pins.
 
 **Status.** Releases 1.0 and 1.1 are both signed off at 1.125 GHz. Release
 1.2, the same block with clk_core at 1.25 GHz, is signed off at that clock by
-release run 1.2.
+release run 1.2. Release 2.0, the 1.25 GHz grade laid out at speed with spare
+cells, is in development and not released.
 
 - **Release 1.0, signed off.** Commit `f4ff724`. Closure run G
   (`runs/closure.rst`, Run G) is one `make signoff` from a clean clone of
@@ -55,6 +56,15 @@ release run 1.2.
   `signoff run --release` on 1.2's configuration then passed on the same
   build, `lock` compared (31 checks). The figures below come from
   that build; grade ECO attempt 4 built the same layout byte for byte.
+- **Release 2.0, in development, not released.** The production base of
+  the 1.25 GHz grade: 1.1's function synthesized, placed, clocked, repaired
+  and routed afresh with clk_core at 800 ps on 1.0's outline, pins and macro
+  placement, with 81 spare groups for metal-only fixes (`flow2/`, the
+  plan's section Release 2.0 production base). Development run 1
+  (`runs/base-1.rst`, a development build at the commits from `8e6e143` to
+  `6c1145c`) routed it clean with setup met at SS by 4.1 ps, but hold at FF
+  reads 8.9 ps on one scan input against the 10 ps goal, so it is not
+  signed off. Its release run (`make signoff`) has not run.
 
 ## Targets and results
 
