@@ -6,8 +6,10 @@ The first development run of release 2.0 took 1.1's function from synthesis
 to a routed, filled and extracted layout at 800 ps with 81 spare groups, in
 ``build/2.0`` of a development build, at the commits between ``8e6e143`` and
 ``6c1145c`` (each stage's script as it stood when make reached it; the
-changes are below). It decided the flavour pass of the repair stages and the
-two-pass ECO. The figures come from the stage reports in ``runs/base-1/``.
+changes are below). It decided the flavour pass of the repair stages, the
+two-pass ECO and the fixed lane strips of the macro stage, and its layout
+is not a candidate for release: its west and east pins are not 1.2's. The
+figures come from the stage reports in ``runs/base-1/``.
 
 Synthesis and placement
 =======================
@@ -134,3 +136,50 @@ resizer's estimates cannot be trusted there.
 
 The routed layout with the spare groups (red in the lane strips, blue in the
 north band).
+
+Sign-off run and checks
+=======================
+
+The whole sign-off run of ``signoff/kittery_ce_2_0.toml`` on this layout,
+without ``--record``, into a folder of its own (23 minutes)::
+
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  crossings    10 of 10 items passed, 174 s
+   PASS  rtl          7 of 7 items passed, 732 s
+   PASS  gatesim      24 of 24 items passed, 744 s
+   PASS  slack        39 of 39 items passed, 890 s
+   PASS  ir           2 of 2 items passed, 1363 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail hold_slack_ns: 0.008859 (at least 0.01)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for kittery_ce_2_0: run once with --record, and commit it
+   SIGNOFF FAIL kittery_ce_2_0 (not signed off): 28 passed; failed: goals, record; not applicable: frozen, antenna, levels, faults
+
+The spare cells needed no entry: ``structure``, ``equiv`` and ``rtl`` passed
+with the 162 spare flops and their constant inputs. Its figures: setup
++4.1 ps at SS, +152.2 TT, +209.2 FF (``shift`` +568.0 SS); hold +17.2 SS,
++10.4 TT, +8.9 FF; power 204.4 mW at TT (130.2 of it the macros', an
+estimate); IR 1.91% (13.4 mV); leakage 2.53 mW at TT.
+
+The clock script passed: latest sink 342.3 ps at SS, the 82 port registers
+from 288.4 to 342.3 ps, skew outside the schedule 57.7 ps (49.6 at FF),
+offsets -57.1, -48.6 and -40.0 ps against -60, -60 and -40. The cell script
+passed: hold buffers 2.87% of the cell area (7,635 cells), SLVT 4.78% of the
+cells, starting utilization 52.87%. The final spare census passed every
+line and found the spares as inserted (0 removed, added, resized, moved or
+retied), every spare flop 2 to 5 buffers below its unit's free branch, and
+the worst register 18.9 um from a spare flop. The spares are 0.89% of the
+final cell area. Standard cells leak 1.530 mW at SS (``read_timing.tcl``).
+
+The LEF pin comparison with 1.2's abstract LEF failed on 118 of the west and
+east pins, moved by 0.05 to 0.29 um: the lane strips came out one row
+shorter than 1.0's (115.8 um against 116.1), and those pins start at the
+strips' top. The macro stage now keeps 1.0's strips; a floorplan made so
+matched 1.2's LEF on all 236 signal pins. The same comparison on the placed
+database now runs in CI, and it fails on this run's placement.
+
+Not run on this layout: the port comparison of the models, the scan shift
+simulation's bad case and the metal-only trial. The checks ran as direct
+commands rather than through ``make r2-checks``, which would have rebuilt
+the ECO stage after its script changed.

@@ -195,6 +195,17 @@ figures on the extracted layout.
      - +13.5 ps at FF (sign-off)
      - 0
      - 0 router markers; deck clean on its sampled windows
+   * - :doc:`base-1` (release 2.0, development run 1)
+     - 1.1's patched copy
+     - Synthesis at 800 ps to the final layout with 81 spare groups, 2.0's sign-off run (``SIGNOFF FAIL``: hold goal, no record row) and checks; pins off 1.2's, not a release candidate
+     - 131,133 (patched copy)
+     - 19,412 (final, no fill)
+     - 58.9% (final)
+     - +4.1 at 800 ps (sign-off, every mode and corner)
+     - 0.0
+     - +8.9 ps at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -62,9 +62,12 @@ cells, is in development and not released.
   placement, with 81 spare groups for metal-only fixes (`flow2/`, the
   plan's section Release 2.0 production base). Development run 1
   (`runs/base-1.rst`, a development build at the commits from `8e6e143` to
-  `6c1145c`) routed it clean with setup met at SS by 4.1 ps, but hold at FF
-  reads 8.9 ps on one scan input against the 10 ps goal, so it is not
-  signed off. Its release run (`make signoff`) has not run.
+  `6c1145c`) routed it clean with setup met at SS by 4.1 ps; its sign-off
+  run passed 28 checks and failed the hold goal (8.9 ps at FF on one scan
+  input, against 10) and the missing `record` row. Its west and east pins
+  also came out up to 0.29 um off 1.2's, which the pin comparison caught;
+  the macro stage now keeps 1.0's lane strips, and the run must be made
+  again from that stage. Its release run (`make signoff`) has not run.
 
 ## Targets and results
 
