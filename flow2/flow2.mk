@@ -240,13 +240,24 @@ R2_CHECK_VARS = CHECK_SDC=$(R2_SDC) FINAL_DB=$(R2_PNR)/11_final.odb SPEF_SS=$(R2
   SINK_REPORT=$(R2)/reports/clock_sinks.csv SCHEDULE_COMMAND="make r2-checks" \
   SCHEDULE_LAYOUT="the routed layout of $(R2_RUN), 2.0's flow from synthesis," \
   SCAN_DB=$(R2_PNR)/11_final.odb SCAN_NETLIST=$(R2_PNR)/11_final.v SCAN_CHAINS=$(R2_PNR)/scan_chains.csv \
-  SCAN_SIM=$(R2)/scan_sim
+  SCAN_SIM=$(R2)/scan_sim SPARE_MAP=$(R2_PNR)/spares.csv
 R2_OWN_CHECKS := check-clocks check-clocks-bad check-cells check-cells-bad scan-sim scan-sim-bad
-R2_CHECKS_HERE := check-release-inputs check-release-inputs-bad r2-xcheck r2-phase-equiv r2-phase-equiv-bad \
+R2_CHECKS_HERE := check-release-inputs check-release-inputs-bad r2-scan-sim-no-map r2-xcheck r2-phase-equiv r2-phase-equiv-bad \
   r2-check-floorplan r2-check-floorplan-bad r2-spare-census r2-spare-census-bad r2-spare-census-final \
   r2-schedule-intent r2-schedule-intent-bad r2-port-arcs r2-port-arcs-bad r2-lef-pins r2-lef-pins-bad r2-final-read
 
-.PHONY: r2-xcheck r2-schedule-intent r2-schedule-intent-bad r2-layout r2-build r2-checks
+.PHONY: r2-xcheck r2-schedule-intent r2-schedule-intent-bad r2-layout r2-build r2-checks r2-scan-sim-no-map
+
+# The scan simulation of 2.0's final netlist without its spare map must fail on the spare
+# flops, which sit in no chain.
+r2-scan-sim-no-map: $(R2_PNR)/11_final.v $(R2_PNR)/scan_chains.csv
+	@mkdir -p $(R2_CHECKS)/scan_no_map
+	if env -u SPARE_MAP tclsh scripts/scan_shift/scan_shift.tcl $(R2_PNR)/11_final.v $(R2_PNR)/scan_chains.csv \
+	    $(R2_CHECKS)/scan_no_map > $(R2_CHECKS)/scan_no_map.log 2>&1; then \
+	  echo "scan_shift passed 2.0's netlist without its spare map"; exit 1; \
+	fi
+	grep "^FAIL  162 scan flops of the netlist are in no chain" $(R2_CHECKS)/scan_no_map.log
+	@echo "scan_shift failed on the spare flops without the spare map, as it must"
 
 r2-xcheck: $(R2)/design.json
 	tests/xcheck/run.sh $(abspath $(R2_SRC))/rtl

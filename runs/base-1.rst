@@ -179,7 +179,15 @@ strips' top. The macro stage now keeps 1.0's strips; a floorplan made so
 matched 1.2's LEF on all 236 signal pins. The same comparison on the placed
 database now runs in CI, and it fails on this run's placement.
 
+The scan shift simulation first failed on the 162 spare flops, which sit
+in no chain; it now reads the spare map, keeps the spare flops out and
+fails if one sits in a chain. With the map, all ten chains shifted on this
+layout's final netlist; without it, the run fails on the spare flops, as
+``make r2-scan-sim-no-map`` expects. 1.0's, 1.1's and 1.2's scan
+simulations passed again with the changed script on release run 1.2's
+netlists.
+
 Not run on this layout: the port comparison of the models, the scan shift
-simulation's bad case and the metal-only trial. The checks ran as direct
+simulation's bypassed-flop bad case and the metal-only trial. The checks ran as direct
 commands rather than through ``make r2-checks``, which would have rebuilt
 the ECO stage after its script changed.

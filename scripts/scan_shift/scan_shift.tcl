@@ -77,7 +77,36 @@ set scan_flops {}
 foreach {match master name} [regexp -all -inline -line {^\s*(SDFH\w+)\s+(\S+)\s} $text] {
   dict set scan_flops [string trimleft $name \\] $master
 }
-set outside [lmap name [dict keys $scan_flops] { expr {[dict exists $chain_of $name] ? [continue] : $name} }]
+# Spare flops of a spare map (SPARE_MAP, release 2.0) are kept out of every chain, and must
+# not sit in one.
+set spares {}
+if {[info exists env(SPARE_MAP)]} {
+  if {![file exists $env(SPARE_MAP)]} {
+    fail "spare map $env(SPARE_MAP) is missing"
+  }
+  set map [open $env(SPARE_MAP)]
+  foreach line [split [read $map] "\n"] {
+    set fields [split $line ,]
+    if {[string match #* $line] || [lindex $fields 0] eq "instance" || [llength $fields] < 2} {
+      continue
+    }
+    if {[string match SDFH* [lindex $fields 1]]} {
+      dict set spares [lindex $fields 0] 1
+    }
+  }
+  close $map
+  if {[dict size $spares] == 0} {
+    fail "spare map $env(SPARE_MAP) lists no spare flop"
+  }
+  set chained [lmap name [dict keys $spares] { expr {[dict exists $chain_of $name] ? $name : [continue]} }]
+  if {[llength $chained] > 0} {
+    fail "[llength $chained] spare flops are in a chain, such as [lindex $chained 0]"
+  }
+  puts "[dict size $spares] spare flops of the map kept out of the chains"
+}
+set outside [lmap name [dict keys $scan_flops] {
+  expr {[dict exists $chain_of $name] || [dict exists $spares $name] ? [continue] : $name}
+}]
 set absent [lmap name [dict keys $chain_of] { expr {[dict exists $scan_flops $name] ? [continue] : $name} }]
 if {[llength $outside] > 0} {
   fail "[llength $outside] scan flops of the netlist are in no chain, such as [lindex $outside 0]"

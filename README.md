@@ -299,9 +299,40 @@ Closed:
   is given empty, and `check-clocks-bad` and `check-cells-bad` show it
   (`runs/release-1.2/empty_path_checks.txt`, on release run 1.2's build).
 
+- Release 2.0's groundwork (`flow2/`, the plan's section Release 2.0
+  production base): its own build folder, design description, sign-off
+  configuration and schedule table; synthesis of 1.1's patched copy with the
+  grade's SDC (the same gates as 1.1's); spare groups inserted, legalized
+  once and fixed in the placement stage; a placed read that gates the tree;
+  the tree with the spare flops on their units' free branches; a flavour
+  pass after the setup repair; the ECO stage in two passes with hold to
+  15 ps and make-driven reruns; the spare census with its bad case, the
+  floorplan and scan check with the spare map and a stitched-spare bad case,
+  the pin comparison with 1.2's LEF with its bad case, 2.0's views with the
+  spare map, the metal-only trial as make targets with its own sign-off
+  configuration, and `make signoff` as 2.0's release run in four rounds.
+  `check-release-inputs` holds the 75 files that 1.x build from to their
+  hashes at `b00481e`, with a bad case; the clock, cell and floorplan scripts
+  that 1.x share changed, and 1.0's, 1.1's and 1.2's own checks passed
+  again with them on release run 1.2's build
+  (`runs/base-1/recheck_1x_on_release_run_1.2.txt`). The review of 2.0's
+  plan found eight faults (review rows 26 to 33), each fixed or stated.
+- CI places 2.0 with its spares in place of 1.0 and runs its `--early`, its
+  spare census, floorplan and scan check, pin comparison and phase-register
+  proof, each with its bad case, 2.0's bench beside 1.0's, and
+  `check-release-inputs`.
+
 Open:
-- No sign-off item of 1.0: `signoff/pending` is empty. What the checks leave
-  out or rest on estimates is listed under Known weaknesses.
+- Release 2.0 is not released and not signed off (`signoff/pending`: its
+  hold goal). Development run 1 (`runs/base-1.rst`) held 8.9 ps at FF on one
+  scan input, and its pins are not 1.2's. Next: the ECO's second pass with a
+  buffer at each endpoint under the goal on extracted wires (written, tried
+  in a development build of the same routed layout), the flow again from the
+  macro stage with 1.0's strips, then `make signoff` from a clean checkout
+  in one piece, `signoff run --release` on 2.0, and the metal-only trial,
+  which has not run yet. The port comparison of 2.0's models has not run.
+- No sign-off item of 1.0. What the checks leave out or rest on estimates is
+  listed under Known weaknesses.
 - No sign-off item of 1.1.
 - No sign-off item of 1.2: it is signed off at 1.25 GHz. Its setup margin
   at SS is 4.5 ps (Known weaknesses).
@@ -461,6 +492,21 @@ place and time the block, and what 1.1 changes.
   or not at all (the clock and cell scripts since the commit after release
   1.2's, the 'not at all' case since release 2.0's work); before that, a
   path left out timed 1.0's layout.
+- 2.0's setup margin at SS was 4.1 ps in development run 1, on the CORDIC's
+  carry paths, whose cells are SLVT already; the ECO's flavour pass to
+  10 ps found nothing more to swap there.
+- 2.0's spare flops are all on clk_core, so a fix in a clk_dec or pclk
+  register (the east port, the APB side) cannot take a spare flop; each lane
+  strip's spare flops have a free-running branch of their own (every lane
+  register is gated). The spares are 0.89% of the final cell area, since the
+  tree and repair add cells after the insertion's 1.01%.
+- The resizer times every net that it touches on estimated wires, so its
+  hold figures after a repair on an extracted layout can be optimistic by
+  several ps on nets next to its buffers (development run 1: 13.6 ps read,
+  8.9 ps routed); only the final stage's extracted reading and the
+  sign-off's count.
+- 2.0's macro and tree stages run 1.0's scripts with one line and one
+  procedure replaced by text; each stops if 1.0's text is no longer found.
 - The stage picture of the final database draws filler cells like the north
   band's cells, so `runs/closure/route.png` (before fill) and the GDS picture
   are the ones to read.
