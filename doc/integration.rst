@@ -661,7 +661,11 @@ targets and schedule intent, and its abstract LEF has the same pins as 1.2's
 (``make r2-lef-pins`` compares them). Unlike 1.2, which is an ECO on a
 layout placed for 888.9 ps, 2.0 is placed, clocked, repaired and routed
 afresh with clk_core at 800 ps (the plan, section Release 2.0 production
-base), and it carries spare cells for metal-only fixes.
+base), and it carries spare cells for metal-only fixes. 2.0 is in
+development and not released: its figures for the chip come with its
+release run, and development run 1 (``runs/base-1.rst``) is no candidate,
+since its west and east pins came out up to 0.29 um off 1.2's before the
+macro stage kept 1.0's lane strips.
 
 2.0's views are built by ``make r2-views`` into ``build/2.0/views/`` with
 1.1's generators: the GDS, the abstract LEF, setup and hold models at SS, TT

@@ -997,7 +997,13 @@ Hold
 1.0's ECO stage repaired hold on extracted parasitics only when it was
 negative, to a 5 ps margin, and its runs ended at +1.2 to +5.0 ps at FF. 2.0's
 ECO stage repairs hold at FF whenever the extracted figure is under the
-10 ps goal, to a margin of 15 ps. A DRT-1231 stop of its detailed router
+10 ps goal, or under 15 ps when it routes nets again anyway, to a margin of
+15 ps, in two passes. The second pass starts in a new session from the
+first one's result, extracted again, and gives each endpoint that reads
+under the goal there a buffer of its own at its pin, since the resizer times
+the nets that it touches on estimates (development run 1 read a scan input
+at 13.6 ps in the stage and 8.9 ps routed). Setup under 10 ps gets a flavour
+pass, and cells that only change flavour keep their wires. A DRT-1231 stop of its detailed router
 ends the run with status 3 and make runs the stage again in a new session,
 three runs at most, as 1.1's and 1.2's stages do.
 

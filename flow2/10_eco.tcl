@@ -79,6 +79,15 @@ utl::info FLW 94 [format "Trimmed clocks: setup WNS %.1f ps at SS, hold WNS %.1f
 set hold_goal 10.0
 set hold_margin 15
 set setup_margin 10
+
+# Hold endpoints under the goal on the extracted wires, read before any repair
+set weak_endpoints {}
+if {$eco_pass > 1} {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_goal] {
+    lappend weak_endpoints [get_property $path endpoint]
+  }
+}
+
 set setup_eco [expr {$setup_trimmed < $setup_margin}]
 set slew_eco [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 set hold_eco [expr {$hold_trimmed < $hold_goal || (($setup_eco || $slew_eco) && $hold_trimmed < $hold_margin)}]
@@ -122,6 +131,23 @@ if {$setup_eco || $hold_eco || $slew_eco} {
   if {$hold_eco} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
   }
+
+  # Endpoint buffers
+  # The resizer times every net that it touches on estimated wires. In 2.0's first run its
+  # second pass read a scan input at 13.6 ps after buffering a neighbouring net, and the
+  # routed layout read the same path at 8.9 ps, so an endpoint under the goal on the
+  # extracted wires also gets a buffer of its own at its pin, where its setup slack allows.
+  set endpoint_buffers 0
+  foreach pin $weak_endpoints {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 30.0} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name hold_pass${eco_pass}_$endpoint_buffers -net_name hold_pass${eco_pass}_${endpoint_buffers}_net
+    incr endpoint_buffers
+  }
+  utl::info FLW 99 "[llength $weak_endpoints] endpoints under $hold_goal ps of hold on extracted wires, $endpoint_buffers buffered at their pins."
+
   # A flavour swap keeps the cell's footprint and pins, so the cell stays locked and its
   # nets keep their wires. Only new and resized cells are legalized and routed again.
   set changed {}

@@ -128,9 +128,17 @@ resizer's estimate, which reads the path slower than the wires do.
 
 So this run misses the hold goal at FF by 1.1 ps on one scan input, and its
 setup margin at SS is 4.1 ps on the CORDIC's carries, no better than 1.2's.
-The next step for hold is a buffer of its own at each endpoint that reads
-under the goal on extracted wires before the second pass's repair, as the
-resizer's estimates cannot be trusted there.
+
+The second pass now also gives a buffer of its own to each endpoint that
+reads under the goal on the extracted wires before any repair, where its
+setup slack is 30 ps or more, since the resizer's estimates cannot be
+trusted there. It was tried on a copy, in a folder of its own, from this
+run's routed database: the first pass came out as above, and the second
+buffered 2 endpoints at their pins besides its 33 hold buffers (69 cells new,
+134 nets routed again, 0 violations). The final stage then read +4.1 ps of
+setup at SS and 11.5 ps of hold at FF (``eco_endpoint_buffers_pass2.rpt``,
+``eco_endpoint_buffers_11_final.rpt``). No sign-off run was made on that
+copy.
 
 .. image:: base-1/final_gds_spares.png
 

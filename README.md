@@ -325,12 +325,13 @@ Closed:
 Open:
 - Release 2.0 is not released and not signed off (`signoff/pending`: its
   hold goal). Development run 1 (`runs/base-1.rst`) held 8.9 ps at FF on one
-  scan input, and its pins are not 1.2's. Next: the ECO's second pass with a
-  buffer at each endpoint under the goal on extracted wires (written, tried
-  in a development build of the same routed layout), the flow again from the
-  macro stage with 1.0's strips, then `make signoff` from a clean checkout
-  in one piece, `signoff run --release` on 2.0, and the metal-only trial,
-  which has not run yet. The port comparison of 2.0's models has not run.
+  scan input, and its pins are not 1.2's. The ECO's second pass now
+  buffers each endpoint under the goal on extracted wires at its pin; tried
+  on a copy of that run's routed layout, the final stage read 11.5 ps at FF
+  (no sign-off run on it). Next: the flow again from the macro stage with
+  1.0's strips, then `make signoff` from a clean checkout in one piece,
+  `signoff run --release` on 2.0, and the metal-only trial, which has not
+  run yet. The port comparison of 2.0's models has not run.
 - No sign-off item of 1.0. What the checks leave out or rest on estimates is
   listed under Known weaknesses.
 - No sign-off item of 1.1.
