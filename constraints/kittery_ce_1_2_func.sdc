@@ -179,6 +179,9 @@ if {$scan_en_free} {
   }
   # The enable only moves between shift and capture, which the shift mode times at the
   # tester's 10 ns. Its setup at the functional period belongs to no mode, so the flow does
-  # not buffer for it, and only its hold is kept.
-  set_false_path -setup -from [get_ports scan_en]
+  # not buffer for it, and only its hold is kept. The models are written with SCAN_EN_SETUP
+  # set, so that they carry its setup arcs as well, for the chip to time in shift mode.
+  if {!([info exists ::env(SCAN_EN_SETUP)] && $::env(SCAN_EN_SETUP))} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }

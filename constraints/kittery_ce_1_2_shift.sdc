@@ -20,8 +20,10 @@ if {$tree_built} {
 }
 
 # Mode
-# Shift holds scan_en high, which selects the scan inputs and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held by case analysis, since OpenSTA starts no path at a constant. Left free,
+# its rise into shift and its fall into capture are timed at the tester's 10 ns to every SE pin
+# and every clock gate's test enable, and the functional paths are timed at 10 ns beside the
+# chains.
 # The resets stay released while the chains shift, so they are timed in functional mode only.
 set_case_analysis 1 [get_ports {rst_core_n rst_dec_n presetn}]
 
@@ -153,3 +155,13 @@ set_input_delay {*}$dec_clock -max $dec_half -add_delay [get_ports scan_en]
 set_input_delay {*}$dec_clock -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -max $apb_half -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
+
+# Each of the enable's delays times only the registers of its own clock, since the tester
+# settles it before the shift or capture edge of every clock.
+foreach launch {clk_core clk_dec pclk} {
+  foreach capture {clk_core clk_dec pclk} {
+    if {$launch ne $capture} {
+      set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    }
+  }
+}

@@ -17,13 +17,17 @@ module ce_east (
   localparam logic [4:0] CREDITS = 5'd16;
 
   logic [4:0] credits;
+  logic [4:0] port_count;
   logic       beat_valid;
   logic       credit_add;
   logic       send;
 
   assign rd_ready = !rst && credits != 5'd0;
   assign send = rd_valid && rd_ready;
-  assign credit_add = out_credit && credits != CREDITS;
+  // The port counts a beat in the cycle it is on out_valid, one cycle after
+  // credits has taken it off, so a credit is judged against the count before it.
+  assign port_count = credits + {4'd0, beat_valid};
+  assign credit_add = out_credit && port_count != CREDITS;
 
   // Credit count
   always_ff @(posedge clk) begin

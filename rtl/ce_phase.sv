@@ -396,8 +396,10 @@ module ce_phase #(
 
   // Carried phase. A pilot update made before the block's last beat stays
   // open, with the replaced phi and theta_last kept, until that beat arrives.
-  // A cut (bt_abort) while it is open puts them back.
+  // A cut (bt_abort) while it is open puts them back. A cut in the cycle of
+  // the last pilot's pilot_done drops that event, so no update is made.
   logic angle_wanted;
+  logic pilot_event;
   logic last_seen;
   logic update_open;
   logic block_end;
@@ -420,6 +422,7 @@ module ce_phase #(
   logic rot_phase_r2;
 
   assign block_end = data_beat && bt_last;
+  assign pilot_event = pilot_done && !bt_abort;
   assign cancel = bt_abort && update_open;
   assign fire_refine = delta_valid;
   assign fire_pilot = theta_valid && angle_wanted && !bt_abort;
@@ -430,12 +433,12 @@ module ce_phase #(
       last_seen <= 1'b0;
       update_open <= 1'b0;
     end else begin
-      if (pilot_done) begin
+      if (pilot_event) begin
         angle_wanted <= 1'b1;
       end else if (bt_abort || fire_pilot) begin
         angle_wanted <= 1'b0;
       end
-      if (pilot_done) begin
+      if (pilot_event) begin
         last_seen <= 1'b0;
       end else if (block_end) begin
         last_seen <= 1'b1;

@@ -391,68 +391,92 @@ module kittery_ce #(
   // pass-2 start that frees rotation register 0, R1 must be in every lane
   // within 16 core cycles. The lanes hold a broadcast rotation from the cycle after
   // rot_load, and the beat stream trails the port by BEAT_LATENCY cycles.
+  //
+  // Like the tracker, the check keeps for the pending R1 and for the one in
+  // register 0 whether its block is still open. A cut (bt_abort) withdraws
+  // only an R1 of the block that it cuts, also one loaded in the same cycle,
+  // and a cut in the cycle of pilot_done drops that pilot event.
   localparam int BEAT_LATENCY = 2;
   localparam int R1_LIMIT = 16;
 
   logic       r1_due;
+  logic       due_open;
   logic       r1_held;
+  logic       r1_open;
   logic       pilot_seen;
   logic [4:0] block_age;
   logic [4:0] free_age;
   logic [4:0] r1_age;
   logic       r1_load;
-  logic       r1_open;
+  logic       pilot_event;
+  logic       due_cut;
+  logic       held_cut;
   logic       block_done;
 
   assign r1_load = rot_load & ~rot_sel;
   assign block_done = bt_valid & bt_last & ~bt_train;
+  assign pilot_event = pilot_done & ~bt_abort;
+  assign due_cut = bt_abort & due_open;
+  assign held_cut = bt_abort & (r1_load ? due_open : r1_open);
   assign r1_age = (block_age < free_age) ? block_age : free_age;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       r1_due <= 1'b0;
+      due_open <= 1'b0;
       r1_held <= 1'b0;
       r1_open <= 1'b0;
       pilot_seen <= 1'b0;
       block_age <= '1;
       free_age <= '1;
     end else begin
-      if (pilot_done) begin
+      // Pending R1
+      if (pilot_event) begin
         r1_due <= 1'b1;
+        due_open <= 1'b1;
         block_age <= 5'(BEAT_LATENCY + 2);
-      end else if (block_age != '1) begin
-        block_age <= block_age + 5'd1;
+      end else begin
+        if (r1_load || due_cut) begin
+          r1_due <= 1'b0;
+        end
+        if (block_done || bt_abort) begin
+          due_open <= 1'b0;
+        end
+        if (block_age != '1) begin
+          block_age <= block_age + 5'd1;
+        end
       end
 
-      // A block cut after its R1 was loaded withdraws it, which frees register 0
-      if (pass2_start || (bt_abort && r1_open)) begin
-        r1_held <= 1'b0;
+      // Register 0
+      if (r1_load && !held_cut) begin
+        r1_held <= 1'b1;
+        r1_open <= due_open & ~block_done;
+      end else begin
+        if (pass2_start || held_cut) begin
+          r1_held <= 1'b0;
+        end
+        if (block_done || bt_abort) begin
+          r1_open <= 1'b0;
+        end
+      end
+      if (pass2_start || held_cut) begin
         free_age <= 5'd1;
       end else if (free_age != '1) begin
         free_age <= free_age + 5'd1;
       end
 
-      if (pilot_done) begin
+      if (pilot_event) begin
         pilot_seen <= 1'b1;
-      end
-
-      if (r1_load) begin
-        r1_open <= 1'b1;
-      end else if (block_done || bt_abort) begin
-        r1_open <= 1'b0;
-      end
-
-      if (r1_load) begin
-        r1_due <= 1'b0;
-        r1_held <= 1'b1;
+      end else if (r1_load) begin
         pilot_seen <= 1'b0;
+      end
+
+      if (r1_load) begin
         assert (r1_due) else $error("kittery_ce: R1 loaded with no data block pending");
         assert (!r1_held) else $error("kittery_ce: R1 loaded before pass 2 freed register 0");
         assert (pilot_seen) else $error("kittery_ce: R1 loaded before the last pilot was taken");
         assert (r1_age < 5'(R1_LIMIT)) else $error("kittery_ce: R1 reached the lanes %0d cycles after its block", r1_age + 5'd1);
-      end else if (bt_abort) begin
-        r1_due <= 1'b0;
-      end else if (r1_due && !r1_held) begin
+      end else if (r1_due && !due_cut && !r1_held) begin
         assert (r1_age < 5'(R1_LIMIT - 1)) else $error("kittery_ce: R1 not in the lanes within %0d cycles", R1_LIMIT);
       end
 
