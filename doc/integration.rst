@@ -299,7 +299,8 @@ Clocks and resets).
      - ``clk_core``
      - 8 cycles (7.1 ns)
      - Every core unit returns to idle and both halves are free. The
-       carried phase and pilot weights clear, the output FIFO clears in
+       carried phase, the pilot weights and the status counters clear, the
+       output FIFO clears in
        order and any block in it is cut. Data blocks are dropped until a
        complete training block has arrived.
    * - ``rst_dec_n``
@@ -308,14 +309,16 @@ Clocks and resets).
      - 8 cycles (10.7 ns)
      - The credit count returns to 16 and the output FIFO clears in order.
        The core drops the rest of the block in pass 2, and the east side
-       restarts at the first beat of the next block.
+       restarts at the first beat of the next block (which blocks come out
+       whole: the plan, section Clocks and resets).
    * - ``presetn``
      - North
      - ``pclk``
      - 4 cycles (40 ns)
      - The APB registers return to their defaults and any configuration
        request is dropped without a load. The core keeps running on its
-       current configuration.
+       current configuration. The status registers read as the plan,
+       section Clocks and resets, gives.
 
 Four cycles clear a domain (two for the synchronizer, one for a clock gate's
 latch and one for the registers). The specification asks for eight on the core
@@ -329,9 +332,8 @@ each reset pin only to its own synchronizer, so the chip may drive the resets
 from any clock or from none. Three rules follow from the protocols:
 
 * ``in_ready`` stays low until the core has loaded the configuration held on
-  the ``pclk`` side, about 30 ``clk_core`` cycles after ``rst_core_n`` rises,
-  or about 90 after a long core reset or one that cuts a configuration
-  exchange. The load is served from the ``pclk`` side, so ``pclk`` must run
+  the ``pclk`` side, for at most the cycles that Kittery-CE interfaces,
+  section West port, gives. The load is served from the ``pclk`` side, so ``pclk`` must run
   and ``presetn`` must be released before the west port opens.
 * After ``presetn`` alone the configuration registers read their defaults
   while the core keeps the configuration it loaded last. Software writes the

@@ -61,12 +61,14 @@ filled at one beat a cycle at best and gaps lengthen the slot.
 ``in_ready`` is low:
 
 - while ``rst_core_n`` is low, and after it rises until the core has loaded
-  the configuration held on the APB side (about 30 to 60 ``clk_core``
-  cycles);
+  the configuration held on the APB side (at most 60 ``clk_core`` cycles
+  after an 8-cycle core reset that cuts no configuration exchange, and at
+  most 120 after any other, counted from the later of ``rst_core_n`` and
+  ``presetn`` rising);
 - when both block halves hold complete blocks waiting for or in their slots
   (the west beat then waits, whatever it carries);
 - at the start of any block while the training estimator is still writing
-  the training block before it (about 19 cycles).
+  the training block before it (19 cycles).
 
 Framing outcomes are in the plan's input stage section. In short, a short
 block is discarded, beats past 479 and beats without a leading ``in_first``
@@ -79,7 +81,9 @@ East port
 =========
 
 The east port sends a beat in a ``clk_dec`` cycle when the output FIFO holds
-one and the credit count is above zero. Beats of a block come in order, 240 a
+one and the credit count is above zero. At three lanes the converter reads one
+FIFO word a ``clk_dec`` cycle, so the east port sends at most three beats in
+four cycles. Beats of a block come in order, 240 a
 block, ``out_first`` on beat 0 and ``out_last`` on beat 239. Beat j holds the
 soft symbols of subcarriers 4j to 4j+3. The flags belong to a sent beat, so
 both are low in every cycle without ``out_valid``, except in the cycle in
@@ -118,7 +122,9 @@ APB registers
 Transfers are APB3. Reads never wait. A write to a configuration register
 waits (``pready`` low) while a configuration exchange is outstanding. Unmapped
 reads return 0 with ``pslverr`` high. Writes to read-only or unmapped
-addresses change nothing and end with ``pslverr`` high.
+addresses change nothing, never wait and end with ``pslverr`` high. An
+exchange ends, with LOAD_BUSY 0, within 100 ns of the end of the write that
+starts it.
 
 ======= ================== ===== =========== ================================================================================
 Offset  Register           Type  Reset       Fields
@@ -129,8 +135,8 @@ Offset  Register           Type  Reset       Fields
 0x00C   ``STEP``           RW    0x0000000C  [4:0] LMS step shift
 0x010   ``LEAK``           RW    0x00000000  [4:0] leakage shift, 0 for none
 0x014   ``CFG_STATUS``     RO    0x00000000  [0] LOAD_BUSY: an exchange or a core reload is pending
-0x020   ``STAT_BLOCKS``    RO    0           Data blocks completed, wraps
-0x024   ``STAT_TRAIN``     RO    0           Training blocks completed, wraps
+0x020   ``STAT_BLOCKS``    RO    0           Data blocks whose slot has ended (at the last pass-2 issue), also when a dec reset dropped their output, wraps
+0x024   ``STAT_TRAIN``     RO    0           Training blocks whose copy pass has ended, wraps
 0x028   ``STAT_ERRORS``    RO    0           [7:0] short, [15:8] long, [23:16] data before training, each saturating at 255
 0x02C   ``STAT_PHASE``     RO    0           [15:0] carried phase after the last update
 0x030   ``STAT_SNAPSHOT``  RO    0           [15:0] completed snapshots, wraps
@@ -139,7 +145,8 @@ Offset  Register           Type  Reset       Fields
 The configuration registers read back the pclk-side held copy. STEP, LEAK and
 CTRL reach the lanes at the next slot start after the core has loaded them,
 and NOISE_VAR at the next training block's first beat. The status registers
-read the latest completed snapshot, refreshed every few hundred nanoseconds.
+read the latest completed snapshot. A snapshot completes about every 60 ns,
+so a read shows counts at most 150 ns old.
 
 Where requests meet
 ===================
@@ -175,9 +182,13 @@ Short block (``in_first`` before beat 480)     The cut block is discarded and it
                                                ``STAT_ERRORS`` short plus 1.
 Long block (beats past 479)                    Dropped up to the next ``in_first``. Long plus 1
                                                for each block.
-Missing first marker after a complete block    As a long block.
-Data blocks before any training block          Taken and dropped, not written. Data before
-                                               training plus 1 each.
+Missing first marker: the first beat after a   As a long block.
+complete block or after a core reset lacks
+``in_first``
+Data block before a training block             Accepted and dropped up to the next
+                                               ``in_first``. Counted once, at its first
+                                               beat, as data before training only, whatever
+                                               its length.
 Cut training block                             As a short block, and data blocks are dropped
                                                until the next complete training block.
 ============================================== ==============================================

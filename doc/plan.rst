@@ -328,7 +328,7 @@ marks a training block. ``in_train`` on other beats is ignored.
 A new block starts at a beat with ``in_first``. It is written into the next
 half in turn, which must be free. Because ``in_ready`` cannot depend on
 ``in_train``, any new block also waits until the training estimator has
-drained a training block before it (about 19 cycles after its last beat),
+drained a training block before it (19 cycles after its last beat),
 which also keeps data and weight writes to one lane apart. A block is complete at its
 480th beat, and the half then waits for its slot.
 
@@ -342,11 +342,12 @@ Short block: ``in_first`` before beat  The cut block is discarded and its half
 Long block: beats after beat 479       Accepted and dropped, up to the next
 without ``in_first``                   ``in_first``, counted once a block.
 Missing first marker: the first beat   As a long block.
-after a complete block lacks
-``in_first``
-Data block before a training block     Accepted and dropped. Counted.
-(after a core reset or after a cut
-training block)
+after a complete block or after a
+core reset lacks ``in_first``
+Data block before a training block     Accepted and dropped up to the next
+(after a core reset or after a cut     ``in_first``. Counted once, at its
+training block)                        first beat, as data before training
+                                       only, whatever its length.
 ====================================== ========================================
 
 Output and east port
@@ -355,7 +356,9 @@ Output and east port
 The output FIFO holds one word for each pass-2 issue. Its read side turns
 LANES symbols a word into four-symbol east beats (a pass-through at four
 lanes). The east port sends a beat on ``out_valid`` when the FIFO holds one
-and the credit count is above zero, and spends one credit on it. The credit
+and the credit count is above zero, and spends one credit on it. At three
+lanes the converter reads one FIFO word a ``clk_dec`` cycle, so the east port
+sends at most three beats in four cycles. The credit
 count is loaded with CREDITS = 16 by a dec reset, and the decoder sends no
 pulses for those. Every cycle of ``out_credit`` high while ``clk_dec``'s logic
 is out of reset adds one, including during a FIFO clear. A credit arriving
@@ -409,16 +412,19 @@ they add nothing. The specification sets 8 cycles for ``rst_core_n`` and
 What each reset alone does:
 
 - ``rst_core_n``: every core unit returns to idle, both halves are free, φ,
-  θ_last and the pilot weights clear, and data blocks are dropped until a
+  θ_last, the pilot weights and the status counters clear, and data blocks are dropped until a
   complete training block has arrived. The output FIFO clears in order (below)
   and any block in it is cut. ``in_ready`` stays low until the core has
   reloaded the configuration held on the pclk side.
 - ``rst_dec_n``: the credit count returns to 16, and the output FIFO clears in
   order. The core drops the rest of the block in pass 2, and the east side
-  restarts at the first beat of the next block.
+  restarts at the first beat of the next block. Every block whose pass 2
+  starts 30 ns or more after ``rst_dec_n`` rises comes out whole.
 - ``presetn``: the APB registers return to their defaults and any
   configuration request is dropped without a load, so the core keeps running
-  on its current configuration. Status reads resume with the next snapshot.
+  on its current configuration. STAT_SNAPSHOT restarts at 0, and the other
+  status registers read 0 until the second snapshot after ``presetn``. The
+  counters themselves are kept.
 
 Output FIFO reset
 -----------------
@@ -468,7 +474,8 @@ its synchronizer may show a request left from power-up or from an exchange that
 the reset cut. A request that is already high when the reset ends is
 acknowledged without a load, and the pclk side then serves the reload with a
 fresh exchange. After a long core reset, or one that cuts an exchange, the load
-therefore comes about 90 core cycles after the reset ends rather than about 30.
+therefore comes later (the bounds are in Kittery-CE interfaces, section West
+port).
 
 Status snapshot
 ---------------
@@ -565,7 +572,9 @@ selects the read data. Each output FIFO word holds ``LANES`` symbols of 20
 bits, with the first flag at bit 20 × ``LANES`` and the last flag above it,
 and the ID register reads ``0x4B43_0000`` plus the lane count. The frame mean
 of the section Slot schedule holds at four lanes; at three it is
-(660N + 492) / (N + 1).
+(660N + 492) / (N + 1). The table holds with ``clk_core`` at 888.9 ps, and the
+1.25 GHz grade is specified at four lanes only. At five and six lanes a frame
+of a training block and N data blocks takes 480(N + 1) + 19 cycles.
 
 Floorplan
 =========
@@ -904,7 +913,7 @@ Each stage runs 1.0's script where it serves unchanged and 2.0's own where
 Stage        Script                       Difference from 1.0
 ============ ============================ ==========================================
 Floorplan    ``flow/2_floorplan.tcl``     none (the outline is fixed in the script)
-Macros, pins ``flow2/3_macros.tcl``      the lane strips keep 1.0's height
+Macros, pins ``flow2/3_macros.tcl``       the lane strips keep 1.0's height
 Grid         ``flow/4_pdn.tcl``           none
 Placement    ``flow2/5_place.tcl``        spare groups after the chains
 Placed read  ``flow2/5_read.tcl``         new: repaired timing at SS before the tree
