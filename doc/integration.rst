@@ -394,6 +394,14 @@ The tester shifts every chain at 100 MHz with ``scan_en`` high, which selects
 the scan inputs and opens every clock gate. The resets are held released
 while the chains shift. In the functional mode ``scan_en`` is held low.
 
+The shift SDC leaves ``scan_en`` free, so its rise into shift and its fall
+into capture are timed at the tester's 10 ns, for setup and hold, to every
+SE pin and every clock gate's test enable, at SS and FF with the 5% derates.
+Each of its three input delays (half the period, from the mean clock
+arrival) times only the registers of its own clock. The functional SDC
+holds it at 0. 2.0's Liberty models carry its setup and hold arcs to all
+three clocks; 1.1's and 1.2's carry its hold arcs only, and 1.0's none.
+
 ========== ============ =====================================
 Chains     Clock        Ports
 ========== ============ =====================================

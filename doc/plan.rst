@@ -232,7 +232,9 @@ last pilot, they are put back exactly, as if the update had never been made.
 Its R1 is dropped wherever it is, and if it has already reached register 0
 the register counts as free again. The cut block never gets a slot, so that
 R1 is never used, and the next block's R1 overwrites it. A block cut before
-its last pilot makes no update.
+its last pilot makes no update, and neither does a block cut by the
+``in_first`` beat right after its last pilot, since that cut reaches the
+tracker in the same cycle as the pilot's event and cancels it.
 
 Each lane holds two rotation registers. Register 0 holds R1 for pass 1 and
 register 1 holds R2 for pass 2. R1 of the next block is loaded only after

@@ -111,7 +111,7 @@ proc worst_figures {figures direction} {
 
 # The block's own timing
 # The extracted layout with the functional SDC as the flow times it from the tree on, with
-# scan_en free, so that its hold to the three clocks is timed as in the models.
+# scan_en free and its setup kept, so that it is timed to the three clocks as in the models.
 if {$side eq "block"} {
   source [file join [file dirname [info script]] .. flow common.tcl]
   foreach name {PORT_ARCS_DB PORT_ARCS_SPEF} {
@@ -124,6 +124,7 @@ if {$side eq "block"} {
   read_db $::env(PORT_ARCS_DB)
   read_spef $::env(PORT_ARCS_SPEF)
   set ::clock_tree_built 1
+  set ::env(SCAN_EN_SETUP) 1
   read_constraints 1
 
   set figures [open $figures_file w]

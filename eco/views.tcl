@@ -38,9 +38,10 @@ read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
 # Constraints
-# scan_en is left free, as the flow times the routed layout, so that its hold to each of
-# the three clocks is in the model. Its setup belongs to the shift mode. The derates are
-# recorded as the SDC sets them, for the models' header.
+# scan_en is left free, as the flow times the routed layout, and SCAN_EN_SETUP keeps its
+# setup as well, so that the model carries its setup and hold arcs to each of the three
+# clocks. The arcs hold at any period, and the chip times them in shift mode. The derates
+# are recorded as the SDC sets them, for the models' header.
 set constraint_derates {}
 rename ::set_timing_derate ::sdc_set_timing_derate
 proc ::set_timing_derate {args} {
@@ -56,6 +57,7 @@ proc ::set_timing_derate {args} {
   uplevel 1 [list ::sdc_set_timing_derate {*}$args]
 }
 set ::clock_tree_built 1
+set ::env(SCAN_EN_SETUP) 1
 read_constraints 1
 
 proc ps {seconds} {

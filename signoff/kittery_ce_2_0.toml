@@ -5,8 +5,8 @@ include = ["signoff/kittery_ce.limits.toml"]
 design = "build/2.0/design.json"
 patience = 3
 
-# 2.0's function is 1.1's. Its source is 1.1's patched copy, synthesized with the grade's SDC,
-# and its layout is built afresh from that synthesis.
+# 2.0's source is rtl/ with 1.1's erasure mark (the patched copy), synthesized with the
+# grade's SDC, and its layout is built afresh from that synthesis.
 [files]
 synth = "build/2.0/synth/kittery_ce.v"
 odb = "build/2.0/pnr/11_final.odb"
