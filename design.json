@@ -43,8 +43,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=framing +seed=2 +sweep=156",
-      "+test=backpressure +seed=3 +sweep=106",
+      "+test=framing,cut_pilot,cut_r1 +seed=2 +sweep=156",
+      "+test=backpressure,credit_full +seed=3 +sweep=106",
       "+test=apb +seed=4 +sweep=60",
       "+test=reset_core +seed=5 +sweep=178",
       "+test=reset_dec +seed=6 +sweep=137",

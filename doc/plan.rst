@@ -1090,12 +1090,35 @@ size.
        every register on run F's final netlist, and with the five on its
        placement and global-route databases too.
      - ``e10f11d``, ``a7e3e64``
+   * - ``ce_phase``: a cut (``bt_abort``) in the cycle of the last pilot's
+       ``pilot_done`` drops that pilot event, so neither ``angle_wanted`` nor
+       the pilot bookkeeping is set by it, and the cut block's R1 is never
+       loaded (section Carried phase).
+     - The bench run ``cut_pilot``: a data block cut in the cycle after its
+       last pilot left its R1 in the lanes, and every later block's pass 1
+       took the R1 of the block before it.
+     - ``277c1ce``
+   * - ``ce_east``: a credit counts only if the count before the beat on
+       ``out_valid`` is below 16 (the interface, section East port).
+     - The bench run ``credit_full``: a credit at a count of 16 in the cycle
+       of a beat was counted, and 17 beats went out on 16 credits.
+     - ``277c1ce``
+   * - The top level's R1 delivery check keeps, for the pending R1 and for
+       the R1 in rotation register 0, whether its block is still open, as
+       the tracker does; a cut withdraws only an R1 of the block that it
+       cuts, also one loaded in the same cycle. Its rules are unchanged.
+     - The bench run ``cut_r1``: the check fired on a short block cut right
+       after a complete one, and on a cut that met the R1 load of the block
+       that it cut.
+     - ``277c1ce``
 
 After each change the bench, coverage, the mutant bars and the four-state
 run passed again. The layout of the closure pass (``runs/closure.rst``) was
 synthesized from the RTL with the first three changes, and closure run G from
 the RTL with all four; its ``rtl`` check compares that RTL with the final
-netlist.
+netlist. The last three changes came after release 1.2, which carries the
+faults that they mend; release 2.0's flow (section Release 2.0 production
+base) lays them out, with 1.1's erasure mark, in development run 2.
 
 The new synthesis has 131,103 cells, against 134,282 at the freeze, with the
 same 13,787 flops.

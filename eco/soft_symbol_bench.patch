@@ -50,10 +50,10 @@ index 1deee06..c5cf671 100644
              e_i = d_i - z_i;
              e_q = d_q - z_q;
 diff --git a/tb/kittery_ce_tb.sv b/tb/kittery_ce_tb.sv
-index ee6cfdc..06fff43 100644
+index 184d2bb..e3f22cb 100644
 --- a/tb/kittery_ce_tb.sv
 +++ b/tb/kittery_ce_tb.sv
-@@ -298,6 +298,7 @@ module kittery_ce_tb;
+@@ -300,6 +300,7 @@ module kittery_ce_tb;
    int          data_blocks_kept = 0;
    int          train_blocks_kept = 0;
    int          blocks_refused = 0;
@@ -61,7 +61,7 @@ index ee6cfdc..06fff43 100644
  
    function automatic void mark_all_droppable();
      foreach (expected[i]) expected[i].droppable = 1'b1;
-@@ -353,6 +354,7 @@ module kittery_ce_tb;
+@@ -355,6 +356,7 @@ module kittery_ce_tb;
      end
      if (east_position == EAST_BEATS - 1) begin
        blocks_checked++;
@@ -69,7 +69,7 @@ index ee6cfdc..06fff43 100644
        east_block = null;
      end
    endfunction
-@@ -455,6 +457,7 @@ module kittery_ce_tb;
+@@ -462,6 +464,7 @@ module kittery_ce_tb;
    int          sweep_count = 0;
    real         noise_sigma = 2.0;
    int          corner_samples = 0;
@@ -77,7 +77,7 @@ index ee6cfdc..06fff43 100644
    int          source_tag = 0;
    logic [39:0] block_data [BLOCK_BEATS];
    source_block sources [int];
-@@ -558,6 +561,15 @@ module kittery_ce_tb;
+@@ -568,6 +571,15 @@ module kittery_ce_tb;
  
    // Stimulus: a channel per subcarrier, a walking common phase, noise, 64-QAM
  
@@ -93,7 +93,7 @@ index ee6cfdc..06fff43 100644
    function automatic real uniform();
      return real'($urandom) / 4294967296.0;
    endfunction
-@@ -602,6 +614,8 @@ module kittery_ce_tb;
+@@ -612,6 +624,8 @@ module kittery_ce_tb;
      logic [9:0] sample_i;
      logic [9:0] sample_q;
      int corner;
@@ -102,7 +102,7 @@ index ee6cfdc..06fff43 100644
  
      source = new();
      common_phase = common_phase + (uniform() - 0.5) * 0.2;
-@@ -617,6 +631,11 @@ module kittery_ce_tb;
+@@ -627,6 +641,11 @@ module kittery_ce_tb;
        pilot_lag = 0.0;
        pilot_rotation_c = $cos(common_phase);
        pilot_rotation_s = $sin(common_phase);
@@ -114,7 +114,7 @@ index ee6cfdc..06fff43 100644
      end else begin
        target = frame_phase + TABLE_STEP * (real'(2 * (((sweep_from + sweep_count) * 53) % 128)) + 0.75);
        pilot_rotation_c = $cos(target - pilot_lag);
-@@ -652,6 +671,23 @@ module kittery_ce_tb;
+@@ -662,6 +681,23 @@ module kittery_ce_tb;
        block_data[k / 2][20 * (k % 2) +: 20] = {sample_q, sample_i};
      end
  
@@ -138,7 +138,7 @@ index ee6cfdc..06fff43 100644
      // Tiny and zero training samples reach the reciprocal's edge cases
      if (train) begin
        for (int n = 0; n < corner_samples; n++) begin
-@@ -853,6 +889,17 @@ module kittery_ce_tb;
+@@ -863,6 +899,17 @@ module kittery_ce_tb;
      end
    endtask
  
@@ -156,7 +156,7 @@ index ee6cfdc..06fff43 100644
    // Resets
  
    function automatic bit near_edge(realtime last, real half_period);
-@@ -1347,6 +1394,20 @@ module kittery_ce_tb;
+@@ -1357,6 +1404,20 @@ module kittery_ce_tb;
      push_frame(15);
      drain();
      check_status("apb recovery");

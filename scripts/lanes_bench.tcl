@@ -49,7 +49,7 @@ puts "Built at $lanes lanes in [expr {[clock seconds] - $start}] s."
 # Runs
 # A run passes when the bench ends on BENCH PASS with no error or failed assertion.
 set failed 0
-foreach run {{+test=framing +seed=2 +sweep=156} {+test=workload +seed=1} {+test=backpressure +seed=3 +sweep=106}
+foreach run {{+test=framing,cut_pilot,cut_r1 +seed=2 +sweep=156} {+test=workload +seed=1} {+test=backpressure,credit_full +seed=3 +sweep=106}
              {+test=apb +seed=4 +sweep=60}} {
   set name [string map {+ "" " " ,} $run]
   set log $work/$name.log

@@ -18,9 +18,11 @@ module kittery_ce_tb;
   localparam int DEC_SLOW = 1;
   localparam int DEC_STALL = 2;
   localparam int DEC_RANDOM = 3;
+  localparam int DEC_CREDIT_AHEAD = 4;
 
   // Run settings
   string       test_name;
+  string       tests [$];
   int unsigned seed;
   real         core_period = 0.8889;
   real         dec_period = DEC_NOMINAL;
@@ -366,6 +368,7 @@ module kittery_ce_tb;
   int          dec_outstanding = 0;
   bit          dec_extra_credit = 1'b0;
   bit          dec_random_in_reset = 1'b1;
+  bit          dec_beat_seen = 1'b0;
   bit          dec_take = 1'b0;
   logic [79:0] dec_data = '0;
   logic        dec_first = 1'b0;
@@ -386,6 +389,7 @@ module kittery_ce_tb;
           if (dec_outstanding >= CREDITS) fail("out_valid with no credit left");
           east_receive(dec_data, dec_first, dec_last);
           dec_buffer++;
+          dec_beat_seen = 1'b1;
         end
         if (out_credit && dec_outstanding > 0) dec_outstanding--;
         if (dec_take) dec_outstanding++;
@@ -405,7 +409,7 @@ module kittery_ce_tb;
       if (!rst_dec_n) begin
         out_credit = dec_random_in_reset ? 1'($urandom) : 1'b0;
       end else begin
-        out_credit = consume || dec_extra_credit;
+        out_credit = consume || dec_extra_credit || (dec_mode == DEC_CREDIT_AHEAD && !dec_beat_seen);
         dec_extra_credit = 1'b0;
       end
 
@@ -445,6 +449,9 @@ module kittery_ce_tb;
   longint      first_cycles [$];
   bit          first_train [$];
   int          block_beats_taken = 0;
+  longint      last_accept_cycle = 0;
+  longint      start_spacing [int];
+  int          beats_before [int];
 
   real         channel_i [SUBCARRIERS];
   real         channel_q [SUBCARRIERS];
@@ -490,9 +497,12 @@ module kittery_ce_tb;
     if (beat.first) begin
       first_cycles.push_back(core_cycle);
       first_train.push_back(beat.train);
+      start_spacing[beat.tag] = core_cycle - last_accept_cycle;
+      beats_before[beat.tag] = block_beats_taken;
       block_beats_taken = 0;
     end
     block_beats_taken++;
+    last_accept_cycle = core_cycle;
     if (core_cfg_unknown && (beat.first && beat.train || block_beats_taken == BLOCK_BEATS)) begin
       fail("bench: block boundary while the core configuration is unknown");
     end
@@ -954,7 +964,7 @@ module kittery_ce_tb;
   endfunction
 
   // West empty, every block that must arrive has arrived, slots finished
-  task automatic drain(input int limit = 40000);
+  task automatic drain(input int limit = 40000, input int tail = 700);
     int count;
     wait_west_idle();
     count = 0;
@@ -963,7 +973,7 @@ module kittery_ce_tb;
       count++;
     end
     if (east_pending()) fail($sformatf("%0d blocks still expected at the east port", expected.size()));
-    wait_core(700);
+    wait_core(tail);
   endtask
 
   // Until count block starts have been taken since power-up
@@ -1642,10 +1652,144 @@ module kittery_ce_tb;
     check_status("sweep");
   endtask
 
+  // Cuts at the port
+
+  // The block with this tag must have started right after a block of the given length, with
+  // the given number of idle cycles between the two
+  function automatic void check_cut(input int tag, input int beats, input int gap, input string where);
+    if (!start_spacing.exists(tag)) begin
+      fail($sformatf("bench: %s: block %0d never started", where, tag));
+    end else if (beats_before[tag] != beats || start_spacing[tag] != gap + 1) begin
+      fail($sformatf("bench: %s: block %0d started %0d cycles after a block of %0d beats, not %0d after %0d",
+                     where, tag, start_spacing[tag], beats_before[tag], gap + 1, beats));
+    end
+  endfunction
+
+  // Training block, complete data block, then a data block cut after the given number of
+  // beats by a data or a training block, with gap idle cycles before the cutting beat, and
+  // two complete data blocks. Each case starts from a core reset, so a fault in one case
+  // leaves the others to be judged on their own.
+  task automatic run_cut_pilot();
+    int beats [4] = '{BLOCK_BEATS - 8, BLOCK_BEATS - 7, BLOCK_BEATS - 6, BLOCK_BEATS - 7};
+    int gaps [4] = '{0, 0, 0, 1};
+    bit train;
+    int tag;
+    dec_mode = DEC_PROMPT;
+    corner_samples = 0;
+    for (int n = 0; n < 8; n++) begin
+      train = n >= 4;
+      drain(40000, 20);
+      core_reset_pulse(CORE_RESET_MIN);
+      new_channel();
+      push_block(1'b1);
+      push_block(1'b0);
+      push_block(1'b0, beats[n % 4]);
+      tag = source_tag;
+      if (train) new_channel();
+      push_block(train, BLOCK_BEATS, 1'b1, 0, 0, gaps[n % 4]);
+      for (int b = 0; b < 2; b++) push_block(1'b0);
+      wait_west_idle();
+      check_cut(tag, beats[n % 4], gaps[n % 4], train ? "training block cutting a data block" : "data block cutting a data block");
+    end
+    drain();
+    check_status("cut_pilot");
+  endtask
+
+  // Cuts that meet an R1 on its way to rotation register 0. Each case starts with the slots
+  // idle, so that a complete block's R1 follows its last pilot without waiting. First a
+  // complete block, at once a block cut after 1 to 40 beats, then a complete one. Then a
+  // complete block, one cut after 474 to 477 beats whose cutting first beat comes 8 to 18
+  // cycles after its last pilot, so that the cut meets the R1 load in every cycle around it,
+  // and the complete cutting block.
+  task automatic run_cut_r1();
+    int cut_beats [$];
+    int cut_gaps [$];
+    int tag_cut;
+    int tag_next;
+    dec_mode = DEC_PROMPT;
+    corner_samples = 0;
+    for (int beats = 1; beats <= 40; beats++) begin
+      cut_beats.push_back(beats);
+      cut_gaps.push_back(0);
+    end
+    for (int beats = BLOCK_BEATS - 6; beats <= BLOCK_BEATS - 3; beats++) begin
+      for (int offset = 8; offset <= 18; offset++) begin
+        cut_beats.push_back(beats);
+        cut_gaps.push_back(offset - (beats - (BLOCK_BEATS - 8)));
+      end
+    end
+
+    foreach (cut_beats[n]) begin
+      if (n % 40 == 0) begin
+        new_channel();
+        push_block(1'b1);
+      end
+      drain(40000, 20);
+      push_block(1'b0);
+      tag_cut = source_tag;
+      push_block(1'b0, cut_beats[n]);
+      tag_next = source_tag;
+      push_block(1'b0, BLOCK_BEATS, 1'b1, 0, 0, cut_gaps[n]);
+      wait_west_idle();
+      check_cut(tag_cut, BLOCK_BEATS, 0, "complete block before a cut one");
+      check_cut(tag_next, cut_beats[n], cut_gaps[n], "block cutting another");
+    end
+    drain();
+    check_status("cut_r1");
+  endtask
+
+  // East credits
+
+  // From a count of 16, after rst_dec_n and then after the decoder has given every credit
+  // back, the decoder returns a credit in every cycle until the first beat is on out_valid,
+  // that cycle included, and none after. Each of those credits is ignored, so exactly 16
+  // beats go out.
+  task automatic run_credit_full();
+    longint start;
+    string where;
+    dec_mode = DEC_PROMPT;
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      where = round == 0 ? "credits after rst_dec_n" : "credits after the count refilled";
+      if (round == 0) begin
+        @(posedge clk_dec);
+        #(dec_period * uniform());
+        dec_reset_pulse(DEC_RESET_MIN);
+      end
+      wait_dec(20);
+      if (dec_buffer != 0 || dec_outstanding != 0) fail($sformatf("bench: %s: decoder not idle", where));
+      start = east_beats;
+      dec_beat_seen = 1'b0;
+      dec_mode = DEC_CREDIT_AHEAD;
+      push_frame(1);
+      while (east_beats == start) @(posedge clk_dec);
+      wait_dec(1000);
+      if (east_beats - start != CREDITS) begin
+        fail($sformatf("%s: %0d beats sent on the %0d credits of a full count", where, east_beats - start, CREDITS));
+      end
+      dec_mode = DEC_PROMPT;
+      drain();
+    end
+    check_status("credit_full");
+  endtask
+
   // Main sequence
+
+  // +test takes one name or several joined by commas, run in turn after one power-up
+  function automatic void split_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_tests(test_name);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
     if (!$value$plusargs("sweep=%d", sweep_from)) sweep_from = 0;
@@ -1669,54 +1813,71 @@ module kittery_ce_tb;
     $display("test %s seed %0d clk_core %0.4f ns clk_dec %0.5f ns pclk %0.4f ns", test_name, seed, core_period,
              dec_period, apb_period);
 
-    case (test_name)
-      "workload": begin
-        time_limit_ns = 60000.0;
-        power_up(40, 30, 6);
-        run_workload();
-      end
-      "framing": begin
-        time_limit_ns = 40000.0;
-        power_up(20, 20, 5);
-        run_framing();
-      end
-      "backpressure": begin
-        time_limit_ns = 60000.0;
-        power_up(12, 12, 4);
-        run_backpressure();
-      end
-      "apb": begin
-        time_limit_ns = 60000.0;
-        power_up(30, 10, 8);
-        run_apb();
-      end
-      "reset_core": begin
-        time_limit_ns = 60000.0;
-        power_up(16, 16, 4);
-        run_reset_core();
-      end
-      "reset_dec": begin
-        time_limit_ns = 60000.0;
-        power_up(10, 40, 5);
-        run_reset_dec();
-      end
-      "reset_apb": begin
-        time_limit_ns = 60000.0;
-        power_up(9, 9, 12);
-        run_reset_apb();
-      end
-      "reset_min": begin
-        time_limit_ns = 60000.0;
-        power_up(CORE_RESET_MIN, DEC_RESET_MIN, APB_RESET_MIN);
-        run_reset_min();
-      end
-      "reset_sweep": begin
-        time_limit_ns = 100000.0;
-        power_up(CORE_RESET_MIN, DEC_RESET_MIN, APB_RESET_MIN);
-        run_reset_sweep();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[n]) begin
+      case (tests[n])
+        "workload": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(40, 30, 6);
+          run_workload();
+        end
+        "framing": begin
+          time_limit_ns = $realtime + 40000.0;
+          if (!powered_up) power_up(20, 20, 5);
+          run_framing();
+        end
+        "backpressure": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(12, 12, 4);
+          run_backpressure();
+        end
+        "apb": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(30, 10, 8);
+          run_apb();
+        end
+        "reset_core": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(16, 16, 4);
+          run_reset_core();
+        end
+        "reset_dec": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(10, 40, 5);
+          run_reset_dec();
+        end
+        "reset_apb": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(9, 9, 12);
+          run_reset_apb();
+        end
+        "reset_min": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(CORE_RESET_MIN, DEC_RESET_MIN, APB_RESET_MIN);
+          run_reset_min();
+        end
+        "reset_sweep": begin
+          time_limit_ns = $realtime + 100000.0;
+          if (!powered_up) power_up(CORE_RESET_MIN, DEC_RESET_MIN, APB_RESET_MIN);
+          run_reset_sweep();
+        end
+        "cut_pilot": begin
+          time_limit_ns = $realtime + 60000.0;
+          if (!powered_up) power_up(20, 20, 5);
+          run_cut_pilot();
+        end
+        "cut_r1": begin
+          time_limit_ns = $realtime + 300000.0;
+          if (!powered_up) power_up(20, 20, 5);
+          run_cut_r1();
+        end
+        "credit_full": begin
+          time_limit_ns = $realtime + 40000.0;
+          if (!powered_up) power_up(12, 12, 4);
+          run_credit_full();
+        end
+        default: fail($sformatf("unknown test %s", tests[n]));
+      endcase
+    end
 
     finish_run();
   end
