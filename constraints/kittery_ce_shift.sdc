@@ -147,19 +147,9 @@ foreach {clock chains half} [list $core_clock {0 1 2 3 4 5 6 7} $core_half $dec_
 }
 
 # Scan enable
+# The tester drives the three shift clocks from its one 100 MHz clock, which this SDC declares
+# as three synchronous clocks, and moves the enable once for all of them. Its budget counts from
+# clk_core's mean arrival, and its rise into shift and fall into capture are timed for setup and
+# hold at the shift period to the SE pins and clock-gate test enables of all three clocks.
 set_input_delay {*}$core_clock -max $core_half [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$dec_clock -max $dec_half -add_delay [get_ports scan_en]
-set_input_delay {*}$dec_clock -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_clock -max $apb_half -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
-
-# Each of the enable's delays times only the registers of its own clock, since the tester
-# settles it before the shift or capture edge of every clock.
-foreach launch {clk_core clk_dec pclk} {
-  foreach capture {clk_core clk_dec pclk} {
-    if {$launch ne $capture} {
-      set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-    }
-  }
-}

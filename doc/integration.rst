@@ -147,8 +147,9 @@ Every crossing between the clocks lies inside the block. Each goes through a
 two-flop synchronizer or is qualified by a synchronized handshake (the plan,
 section Clocks and resets), and the block's SDC bounds each one at one
 ``clk_core`` period (888.9 ps) from register to register, without clock
-latency and without a hold check. Each timed port belongs to one clock,
-except ``scan_en``, which is timed against all three. The reset pins belong
+latency and without a hold check. Each timed port belongs to one clock;
+``scan_en`` has ``clk_core``'s budget and reaches the registers of all
+three (section Scan and shift mode). The reset pins belong
 to none.
 
 Insertion and the balance point
@@ -397,8 +398,10 @@ while the chains shift. In the functional mode ``scan_en`` is held low.
 The shift SDC leaves ``scan_en`` free, so its rise into shift and its fall
 into capture are timed at the tester's 10 ns, for setup and hold, to every
 SE pin and every clock gate's test enable, at SS and FF with the 5% derates.
-Each of its three input delays (half the period, from the mean clock
-arrival) times only the registers of its own clock. The functional SDC
+The tester drives the three shift clocks from one 100 MHz clock, which the
+shift SDC declares as three synchronous clocks, so the enable has one
+budget, half the period from ``clk_core``'s mean arrival, and is timed from
+it to the registers of all three clocks. The functional SDC
 holds it at 0. 2.0's Liberty models carry its setup and hold arcs to all
 three clocks; 1.1's and 1.2's carry its hold arcs only, and 1.0's none.
 
