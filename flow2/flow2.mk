@@ -80,6 +80,8 @@ $(STAMPS)/r2_9_route: $(R2_PNR)/8_grt.odb FORCE
 	$(call stamp,$(call R2_STAGE_INPUTS,9_route) $(R2_PNR)/8_grt.odb,$(NUM_CORES))
 $(STAMPS)/r2_10_eco: $(R2_PNR)/9_route.odb FORCE
 	$(call stamp,$(call R2_STAGE_INPUTS,10_eco) flow/extract.tcl $(R2_PNR)/9_route.odb,$(NUM_CORES))
+$(STAMPS)/r2_10_eco_late: $(R2_PNR)/10_eco_pass2.odb FORCE
+	$(call stamp,flow/common.tcl flow2/10_eco_late.tcl flow/extract.tcl $(R2_SDC) $(R2_PNR)/10_eco_pass2.odb,$(NUM_CORES))
 $(STAMPS)/r2_11_final: $(R2_PNR)/10_eco.odb FORCE
 	$(call stamp,$(call R2_STAGE_INPUTS,11_final) $(R2_PNR)/10_eco.odb,$(NUM_CORES))
 
@@ -109,11 +111,15 @@ $(R2_PNR)/5_read.rpt: $(STAMPS)/r2_5_read
 	  cat $@ 2>/dev/null || tail -30 $(R2_PNR)/5_read.log; \
 	  if [ $$status != 0 ]; then mv -f $@ $@.failed 2>/dev/null; exit 1; fi)
 
-# ECO stage, in two passes, each in sessions of its own: the second reads the first one's
-# result extracted again and mends the hold that rerouted wires took. A run that ends with
-# status 3 has listed a pin without access, and make runs that pass again in a new session,
-# three runs in all at most.
-$(R2_PNR)/10_eco.odb: $(STAMPS)/r2_10_eco
+# ECO stage, in four passes, each in sessions of its own: the second reads the first one's
+# result extracted again and mends the hold that rerouted wires took; the third reads the
+# second's result one corner a session, as the sign-off does, and buffers the hold endpoints
+# and splits the clock leaves that are still under their goals, and the fourth does the same
+# on the third's result, for the registers whose clock the third moved (flow2/10_eco_late.tcl).
+# A run that ends with status 3 has listed a pin without access, and make runs that pass
+# again in a new session, three runs in all at most. Passes 1 and 2 share a stamp, and passes
+# 3 and 4 another, so that a change to the late passes starts from pass 2's database.
+$(R2_PNR)/10_eco_pass2.odb: $(STAMPS)/r2_10_eco
 	@mkdir -p $(R2_PNR)
 	rm -f $@ $(R2_PNR)/10_eco_pass*.odb
 	$(call timed,r2_10_eco,for pass in 1 2; do \
@@ -124,9 +130,21 @@ $(R2_PNR)/10_eco.odb: $(STAMPS)/r2_10_eco
 	  done; \
 	  [ $$status = 0 ] || { tail -30 $(R2_PNR)/10_eco_pass$${pass}_run$$attempt.log; exit 1; }; \
 	done)
-	cat $(R2_PNR)/10_eco_pass1.rpt $(R2_PNR)/10_eco_pass2.rpt > $(R2_PNR)/10_eco.rpt
-	cp $(R2_PNR)/10_eco_pass2.odb $@
-	@cat $(R2_PNR)/10_eco.rpt
+	@cat $(R2_PNR)/10_eco_pass1.rpt $(R2_PNR)/10_eco_pass2.rpt
+
+$(R2_PNR)/10_eco.odb: $(STAMPS)/r2_10_eco_late
+	rm -f $@ $(R2_PNR)/10_eco_pass3.odb $(R2_PNR)/10_eco_pass4.odb
+	$(call timed,r2_10_eco_late,for pass in 3 4; do \
+	  for attempt in 1 2 3; do \
+	    status=0; env ECO_PASS=$$pass ECO_ATTEMPT=$$attempt $(R2_OPENROAD) flow2/10_eco_late.tcl \
+	      > $(R2_PNR)/10_eco_pass$${pass}_run$$attempt.log 2>&1 || status=$$?; \
+	    [ $$status = 3 ] || break; \
+	  done; \
+	  [ $$status = 0 ] || { tail -30 $(R2_PNR)/10_eco_pass$${pass}_run$$attempt.log; exit 1; }; \
+	done)
+	cat $(foreach pass,1 2 3 4,$(R2_PNR)/10_eco_pass$(pass).rpt) > $(R2_PNR)/10_eco.rpt
+	cp $(R2_PNR)/10_eco_pass4.odb $@
+	@cat $(R2_PNR)/10_eco_pass3.rpt $(R2_PNR)/10_eco_pass4.rpt
 
 $(R2_PNR)/11_final.v $(R2_PNR)/11_final.def $(R2_PNR)/11_final.spef: $(R2_PNR)/11_final.odb
 
@@ -256,7 +274,8 @@ r2-scan-sim-no-map: $(R2_PNR)/11_final.v $(R2_PNR)/scan_chains.csv
 	    $(R2_CHECKS)/scan_no_map > $(R2_CHECKS)/scan_no_map.log 2>&1; then \
 	  echo "scan_shift passed 2.0's netlist without its spare map"; exit 1; \
 	fi
-	grep "^FAIL  162 scan flops of the netlist are in no chain" $(R2_CHECKS)/scan_no_map.log
+	flops=$$(grep -c ',SDFH' $(R2_PNR)/spares.csv); \
+	  grep "^FAIL  $$flops scan flops of the netlist are in no chain" $(R2_CHECKS)/scan_no_map.log
 	@echo "scan_shift failed on the spare flops without the spare map, as it must"
 
 r2-xcheck: $(R2)/design.json

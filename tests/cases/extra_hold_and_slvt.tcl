@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 set swapped 0
 set index 0
 foreach inst $cells {
-  if {[incr index] % 2} {
+  if {[incr index] % 2 || [$inst isDoNotTouch]} {
     continue
   }
   set name [[$inst getMaster] getName]
