@@ -48,7 +48,7 @@ foreach inst $cells {
     break
   }
   set pin [$inst findITerm D]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] isDoNotTouch] || [$inst isDoNotTouch]} {
     continue
   }
   while {[$block findInst hold$number] ne "NULL" || [$block findNet hold_net$number] ne "NULL"} {
