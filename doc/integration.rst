@@ -668,17 +668,23 @@ on the macros' typical-only view and are estimates.
 Release 2.0, the production base of the 1.25 GHz grade
 =======================================================
 
-Release 2.0 replaces 1.2 at the chip without change. It has 1.2's function,
-outline, pins and pin order, macro placement, SDCs, port budgets, clock
-targets and schedule intent, and its abstract LEF has the same pins as 1.2's
+Release 2.0 replaces 1.2 at the chip without change. It has 1.2's function
+with three repairs that change no port's protocol (the plan, section Freeze
+record): a data block cut in the cycle after its last pilot no longer leaves
+its R1 for the next block, a credit at a count of 16 is ignored also in the
+cycle of a beat, and the R1 delivery check no longer fires on legal cuts.
+It has 1.2's outline, pins and pin order, macro placement, port budgets,
+clock targets and schedule intent, and 1.2's SDCs but for ``scan_en`` in the
+shift mode (section Scan and shift mode), and its abstract LEF has the same pins as 1.2's
 (``make r2-lef-pins`` compares them). Unlike 1.2, which is an ECO on a
 layout placed for 888.9 ps, 2.0 is placed, clocked, repaired and routed
 afresh with clk_core at 800 ps (the plan, section Release 2.0 production
 base), and it carries spare cells for metal-only fixes. 2.0 is in
 development and not released: its figures for the chip come with its
-release run, and development run 1 (``runs/base-1.rst``) is no candidate,
-since its west and east pins came out up to 0.29 um off 1.2's before the
-macro stage kept 1.0's lane strips.
+release run. Development run 2 (``runs/base-2.rst``) laid out the repairs;
+development run 1 (``runs/base-1.rst``) laid out 1.2's function and is no
+candidate, since its west and east pins came out up to 0.29 um off 1.2's
+before the macro stage kept 1.0's lane strips.
 
 2.0's views are built by ``make r2-views`` into ``build/2.0/views/`` with
 1.1's generators: the GDS, the abstract LEF, setup and hold models at SS, TT

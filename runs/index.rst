@@ -206,6 +206,17 @@ figures on the extracted layout.
      - +8.9 ps at FF (sign-off)
      - 0
      - 0 router markers; deck clean on its sampled windows
+   * - :doc:`base-2` (release 2.0, development run 2)
+     - ``277c1ce``, patched copy
+     - Synthesis at 800 ps to the final layout with 82 spare groups, ECO passes 3 and 4 after a first sign-off run, 2.0's sign-off run (``SIGNOFF PASS``) and checks
+     - 130,791 (patched copy)
+     - 19,372 (final, no fill)
+     - 58.8% (final)
+     - +7.2 at 800 ps (sign-off, every mode and corner)
+     - 0.0
+     - +11.4 ps at SS (sign-off)
+     - 0
+     - 0 router markers; deck clean on its sampled windows
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -41,3 +41,17 @@ kittery_ce_1_2,setup_slack_ns,0.004501
 kittery_ce_1_2,synth_cells,131133
 kittery_ce_1_2,timed_endpoints,56965
 kittery_ce_1_2,wire_length_um,558503
+kittery_ce_2_0,bench_block_cycles,499.5
+kittery_ce_2_0,cell_area_um2,19371.5
+kittery_ce_2_0,core_area_um2,42751.5
+kittery_ce_2_0,die_area_um2,44582.1
+kittery_ce_2_0,excepted_endpoints,646
+kittery_ce_2_0,exceptions,60
+kittery_ce_2_0,hold_slack_ns,0.011443
+kittery_ce_2_0,max_delays_ns,0.8
+kittery_ce_2_0,period_ns,0.8
+kittery_ce_2_0,power_mw,204.365
+kittery_ce_2_0,setup_slack_ns,0.007163
+kittery_ce_2_0,synth_cells,130791
+kittery_ce_2_0,timed_endpoints,70726
+kittery_ce_2_0,wire_length_um,558606

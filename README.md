@@ -13,8 +13,15 @@ clock skew on the macro clock pins.
 
 **Status.** Releases 1.0 and 1.1 are both signed off at 1.125 GHz. Release
 1.2, the same block with clk_core at 1.25 GHz, is signed off at that clock by
-release run 1.2. Release 2.0, the 1.25 GHz grade laid out at speed with spare
-cells, is in development and not released.
+release run 1.2. Releases 1.0 to 1.2 stay as released and carry three faults
+of the function (a data block cut in the cycle after its last pilot leaves its
+R1 for the next block, the east port counts a credit at 16 in the cycle of a
+beat, the R1 delivery check fires on legal cuts) and a sign-off that times
+`scan_en` in no mode. The repairs (`277c1ce`, `10cde4b`) are carried by
+release 2.0 alone, the 1.25 GHz grade laid out at speed with spare cells,
+with clk_core at 800 ps: development run 2 laid them out, and 2.0 is in
+development and not released. Figures of 2.0 below come from development
+run 2, at the commits from `00e03d9` to `e16b49a`.
 
 - **Release 1.0, signed off.** Commit `f4ff724`. Closure run G
   (`runs/closure.rst`, Run G) is one `make signoff` from a clean clone of
@@ -57,17 +64,20 @@ cells, is in development and not released.
   build, `lock` compared (31 checks). The figures below come from
   that build; grade ECO attempt 4 built the same layout byte for byte.
 - **Release 2.0, in development, not released.** The production base of
-  the 1.25 GHz grade: 1.1's function synthesized, placed, clocked, repaired
-  and routed afresh with clk_core at 800 ps on 1.0's outline, pins and macro
-  placement, with 81 spare groups for metal-only fixes (`flow2/`, the
-  plan's section Release 2.0 production base). Development run 1
-  (`runs/base-1.rst`, a development build at the commits from `8e6e143` to
-  `6c1145c`) routed it clean with setup met at SS by 4.1 ps; its sign-off
-  run passed 28 checks and failed the hold goal (8.9 ps at FF on one scan
-  input, against 10) and the missing `record` row. Its west and east pins
-  also came out up to 0.29 um off 1.2's, which the pin comparison caught;
-  the macro stage now keeps 1.0's lane strips, and the run must be made
-  again from that stage. Its release run (`make signoff`) has not run.
+  the 1.25 GHz grade: 1.1's function with the three repairs of `277c1ce`,
+  synthesized, placed, clocked, repaired and routed afresh with clk_core at
+  800 ps on 1.0's outline, pins and macro placement, with 82 spare groups for
+  metal-only fixes (`flow2/`, the plan's section Release 2.0 production
+  base). Development run 2 (`runs/base-2.rst`) laid out the RTL of `277c1ce`
+  with clk_core at 800 ps and routed it clean; after the ECO stage's passes
+  3 and 4, its sign-off run of `signoff/kittery_ce_2_0.toml` ended
+  `SIGNOFF PASS` (29 checks) with setup met at SS by 7.2 ps and hold at
+  11.4 ps, and the project's own checks passed (`make r2-checks`). It is a
+  development build, made stage by stage at the commits from `00e03d9` to
+  `e16b49a`, not a release run.
+  Development run 1 (`runs/base-1.rst`) laid out 1.1's function before the
+  repairs, and its pins were not 1.2's. Its release run (`make signoff`)
+  has not run.
 
 ## Targets and results
 
@@ -169,6 +179,36 @@ are 1.1's, with clk_core at 800 ps in the functional mode and goals on
 | DRC, LVS, routing | clean | as 1.0 | release run 1.2, sign-off run |
 | Scan chains | shift through every chain | all 10 pass on the final netlist | release run 1.2, `scan-sim` |
 | Timing models | no better than the block's own timing | 853 arcs of 233 ports at SS and at FF, none optimistic or missing | release run 1.2, `grade-port-arcs` |
+
+### Release 2.0 (development run 2, not released)
+
+Figures from development run 2 (`runs/base-2.rst`): the sign-off runs of
+`signoff/kittery_ce_2_0.toml` on its final layout after the ECO stage's
+passes 3 and 4, recorded in `runs/signoff.csv`, and `make r2-checks` on the
+same layout, at the commits from `00e03d9` to `e16b49a`. The targets are
+1.2's, with the three repairs.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk_core period | at most 800 ps (goal `period_ns`) | 800 ps | development run 2, sign-off run |
+| Setup, both modes | met at every corner | +7.2 ps at SS in `func` (worst) | development run 2, sign-off run |
+| Hold, both modes | at least +10 ps at every corner (goal `hold_slack_ns`) | +11.4 ps at SS, +12.4 at TT, +12.3 at FF (`shift`) | development run 2, sign-off run |
+| `scan_en` in `shift` | setup and hold timed at the shift clock to every SE pin and clock-gate test enable | 13,761 endpoints at each corner; worst hold +45.7 ps at SS, +12.3 at FF; worst setup +1,988 ps at SS | development run 2, sign-off run (`runs/base-2/scan_en_shift.txt`) |
+| Function | 1.1's with the three repairs | all 12 runs pass with `cut_pilot`, `cut_r1` and `credit_full`; `equiv` 6 of 6, `rtl` 7 of 7; gate-level bench 24 of 24 | development run 2, sign-off run |
+| Coverage, mutants | 90%; both bars | 100% of lines and branches; 30 of 30, control draw 17 of 20 | development run 2, sign-off run |
+| Cells | | 130,791 at synthesis, 139,800 in the final layout (19,371.5 µm², no fill), 58.84% | development run 2, sign-off run |
+| Spares | | 82 groups, 1,476 cells, 164 flops | development run 2, spare census |
+| clk_core insertion | at most 350 ps | 348.7 ps latest sink at SS | development run 2, `check_clocks` |
+| Port registers | 280 to 350 ps | all 82 within 287.5 to 341.2 ps at SS | development run 2, `check_clocks` |
+| Skew outside the schedule | at most 80 ps | 57.2 ps at SS, 46.8 at FF | development run 2, `check_clocks` |
+| Scheduled offsets | within 20 ps of intent at SS | -59.4, -53.6, -37.7 against -60, -60, -40 | development run 2, `check_clocks` |
+| Clock pin slew at TT | at most 60 ps | 34.6 ps worst | development run 2, sign-off run |
+| Hold buffers | under 10% of cell area | 2.78% | development run 2, `check_cells` |
+| SLVT share | at most 28% of cells | 5.38% | development run 2, `check_cells` |
+| Power | at the workload at 800 ps | 204.4 mW (estimate) | development run 2, sign-off run |
+| Static IR drop | 3% a rail | 1.75% (12.3 mV, estimate) | development run 2, sign-off run |
+| DRC, LVS, routing | clean | 0 router violations, 0 judged DRC markers, LVS 7 of 7 | development run 2, sign-off run |
+| Scan chains | shift through every chain | all 10 pass on the final netlist | development run 2, `scan-sim` |
 
 ## What is closed and what is open
 
@@ -312,26 +352,42 @@ Closed:
   spare map, the metal-only trial as make targets with its own sign-off
   configuration, and `make signoff` as 2.0's release run in four rounds.
   `check-release-inputs` holds the 75 files that 1.x build from to their
-  hashes at `b00481e`, with a bad case; the clock, cell and floorplan scripts
+  hashes at `b00481e`, with a bad case (it passes up to `d90337f`, since the
+  repairs changed the RTL and SDCs that 1.x build from); the clock, cell and floorplan scripts
   that 1.x share changed, and 1.0's, 1.1's and 1.2's own checks passed
   again with them on release run 1.2's build
   (`runs/base-1/recheck_1x_on_release_run_1.2.txt`). The review of 2.0's
   plan found eight faults (review rows 26 to 33), each fixed or stated.
 - CI places 2.0 with its spares in place of 1.0 and runs its `--early`, its
   spare census, floorplan and scan check, pin comparison and phase-register
-  proof, each with its bad case, 2.0's bench beside 1.0's, and
-  `check-release-inputs`.
+  proof, each with its bad case, and 2.0's bench beside 1.0's.
+- The repairs, in the RTL of `277c1ce` (the plan's freeze record): a cut in
+  the cycle of the last pilot drops that pilot event in `ce_phase`, so the
+  cut block's R1 is never loaded; `ce_east` judges a credit against the
+  count before the beat on `out_valid`; the R1 delivery check keeps which
+  block each pending or loaded R1 belongs to. Each has a bench run that
+  fails on the RTL of `d90337f` at 3, 4, 5 and 6 lanes and passes on
+  `277c1ce` at the same lane counts and on 2.0's patched copy
+  (`cut_pilot`, `credit_full`, `cut_r1`, in the framing and backpressure
+  runs, so the bench keeps twelve runs; commit `babe9af` says how each was
+  shown to fail). With only `ce_phase` unmended and assertions off,
+  `cut_pilot` fails on the data; with only the check's old priority of the
+  load over the cut, `cut_r1` fails.
+- The shift SDCs time `scan_en` (`10cde4b`): one budget from `clk_core`'s
+  mean arrival, setup and hold at the shift clock to every SE pin and
+  clock-gate test enable of all three clocks, with no exception; 2.0's
+  models carry its setup and hold arcs (`eco/views.tcl`).
+- Release 2.0 development run 2 (`runs/base-2.rst`): the repairs laid out
+  at 800 ps, the ECO stage's passes 3 and 4 (`flow2/10_eco_late.tcl`),
+  2.0's sign-off run (`SIGNOFF PASS`, its figures in `runs/signoff.csv`,
+  the hold goal met, so `signoff/pending` is gone), `make r2-checks` with
+  every bad case, 2.0's views (`views/2.0`) and schedule table.
 
 Open:
-- Release 2.0 is not released and not signed off (`signoff/pending`: its
-  hold goal). Development run 1 (`runs/base-1.rst`) held 8.9 ps at FF on one
-  scan input, and its pins are not 1.2's. The ECO's second pass now
-  buffers each endpoint under the goal on extracted wires at its pin; tried
-  on a copy of that run's routed layout, the final stage read 11.5 ps at FF
-  (no sign-off run on it). Next: the flow again from the macro stage with
-  1.0's strips, then `make signoff` from a clean checkout in one piece,
-  `signoff run --release` on 2.0, and the metal-only trial, which has not
-  run yet. The port comparison of 2.0's models has not run.
+- Release 2.0 is not released: development run 2 is a development build,
+  and 2.0's release run has not run. Next: `make signoff` from a
+  clean checkout in one piece, `signoff run --release` on 2.0, and the
+  metal-only trial, which has not run yet.
 - No sign-off item of 1.0. What the checks leave out or rest on estimates is
   listed under Known weaknesses.
 - No sign-off item of 1.1.
@@ -362,13 +418,13 @@ link to a folder elsewhere.
 | `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, both SDCs and the skew schedule |
 | `make picture` | The routing layers of the GDS drawn to `build/pnr/11_final_gds.png` |
 | `make signoff` | Release 2.0's release run from a clean checkout in four rounds: 2.0 from synthesis to GDS, its views and picture; 2.0's own checks beside the metal-only trial's layout; 2.0's sign-off run with `--record` beside the trial's timing and clock reads; the trial's sign-off run (round times and peak memory in `build/logs/rounds.txt`) |
-| `make release-run-1.2` | Release run 1.2's make: all three 1.x releases built from a clean checkout in four rounds: 1.0 to GDS and its views, 1.1's ECO and views, 1.2's ECO and views; 1.0's and 1.1's own checks, `check-releases` against release run 1.1, and 1.2's sign-off run with `--record` and own checks. It shares no database with 2.0's run, and the two together take longer than a session |
+| `make release-run-1.2` | Release run 1.2's make, which rebuilds the releases as released only from a checkout of `b00481e`, since the RTL and SDCs have changed since: all three 1.x releases built from a clean checkout in four rounds: 1.0 to GDS and its views, 1.1's ECO and views, 1.2's ECO and views; 1.0's and 1.1's own checks, `check-releases` against release run 1.1, and 1.2's sign-off run with `--record` and own checks. It shares no database with 2.0's run, and the two together take longer than a session |
 | `make r2-place`, `r2-read`, `r2-final` | 2.0's source, synthesis and stages in `build/2.0` (`flow2/flow2.mk`): placement with the spares, the placed read that gates the tree, and the stages to the final database |
 | `make r2-build`, `r2-views` | 2.0's layout, GDS, marked picture and views in `build/2.0/views`, the spare map among them |
-| `make r2-checks` | The project's checks on 2.0's layout with their bad cases: clocks, cells, scan shift, spare censuses, floorplan and scan with spares, schedule intent, port comparison of the models, LEF pins against 1.2's, the phase-register proof, the four-state run, the input hashes of 1.x and the timing of each mode and corner |
+| `make r2-checks` | The project's checks on 2.0's layout with their bad cases: clocks, cells, scan shift, spare censuses, floorplan and scan with spares, schedule intent, port comparison of the models, LEF pins against 1.2's, the phase-register proof, the four-state run and the timing of each mode and corner |
 | `make r2-trial` | The metal-only trial on 2.0's final database in `build/2.0/trial`, with its timing, clock and sign-off runs |
 | `signoff run signoff/kittery_ce_2_0.toml --only lock,design,bench` | 2.0's bench on its patched copy, after `make r2-src` (CI) |
-| `make check-release-inputs` | The 75 files that 1.0, 1.1 and 1.2 build from, against their hashes at `b00481e`; `check-release-inputs-bad` must see a changed file fail (CI) |
+| `make check-release-inputs` | The 75 files that 1.0, 1.1 and 1.2 build from, against their hashes at `b00481e`; `check-release-inputs-bad` must see a changed file fail. It passes at commits up to `d90337f` only, and is not in CI |
 | `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` | One release's sign-off run and own checks |
 | `make grade-read` | 1.1's final layout timed under 1.2's SDCs, each mode and corner in a session of its own, and the misses at SS sorted (`grade/read.py`) |
 | `make grade-layout`, `grade-views` | 1.2's ECO stage, final stage, GDS and marked picture in `build/grade/pnr`, and its views in `build/grade/views` |
@@ -391,10 +447,33 @@ link to a folder elsewhere.
 | `python3 scripts/report_excerpt.py REPORT CHECK...` | Copies a sign-off report's verdict, figures and named checks' items into a run record's excerpt; judges nothing |
 
 The abstract LEF and the Liberty models of 1.0 are committed in `views/`,
-1.1's in `views/1.1` and 1.2's in `views/1.2`. `doc/integration.rst` tells the chip team how to
+1.1's in `views/1.1`, 1.2's in `views/1.2` and 2.0's, from development run 2, in `views/2.0`. `doc/integration.rst` tells the chip team how to
 place and time the block, and what 1.1 changes.
 
 ## Known weaknesses
+
+- Releases 1.0, 1.1 and 1.2 carry the three faults that `277c1ce` mends and
+  time `scan_en` in no mode: their SDCs hold it by case analysis, 1.1's and
+  1.2's models carry its hold arcs only and 1.0's none. They stay as
+  released, and their make targets (`make release-run-1.2`,
+  `signoff-1.0` to `signoff-1.2`, `eco-*`, `grade-*`) rebuild them as
+  released only from a checkout of `b00481e`, where also every ECO script
+  and patch that they use runs; from `277c1ce` on they build the repaired
+  RTL.
+- The models are written from the functional SDC, whose
+  `set_driving_cell` also drives the clock ports, and `write_timing_model`
+  counts that driver into every arc; the chip's own timing of hold at the
+  block's pins can read a few picoseconds worse than the models give.
+- The ECO stage's passes 1 and 2 and the final stage read the SDC before
+  the extracted wires and load SS and FF together, so their figures for the
+  port budgets' hold are not the sign-off's (development run 2: 14.6 ps
+  read in the final stage, 7.1 ps in the sign-off, before passes 3 and 4).
+  Passes 3 and 4 read one corner a session with the wires first, but they
+  cover hold at FF and clock pin slew at TT only.
+- Pass 3's new leaf buffer in development run 2 clocks three registers of
+  `u_outfifo` later, and the latest sink of `clk_core` is one of them, at
+  348.7 ps at SS against the limit of 350; no pass checks the insertion
+  limit before it adds a clock buffer.
 
 - Three mutants survive the draw that passes both bars, and each was rebuilt
   by hand and passes every bench run, because none changes what the
@@ -493,9 +572,9 @@ place and time the block, and what 1.1 changes.
   or not at all (the clock and cell scripts since the commit after release
   1.2's, the 'not at all' case since release 2.0's work); before that, a
   path left out timed 1.0's layout.
-- 2.0's setup margin at SS was 4.1 ps in development run 1, on the CORDIC's
-  carry paths, whose cells are SLVT already; the ECO's flavour pass to
-  10 ps found nothing more to swap there.
+- 2.0's setup margin at SS was 4.1 ps in development run 1 and 7.2 ps in
+  development run 2, on the CORDIC's carry paths, whose cells are SLVT
+  already; the ECO's flavour pass to 10 ps found nothing more to swap there.
 - 2.0's spare flops are all on clk_core, so a fix in a clk_dec or pclk
   register (the east port, the APB side) cannot take a spare flop; each lane
   strip's spare flops have a free-running branch of their own (every lane
