@@ -210,7 +210,11 @@ schedule table written (``constraints/skew_schedule_2_0.csv``):
   and 282 port shapes;
 - the floorplan and scan check, the spare census, the schedule intent, the
   phase-register proof and the four-state run passed;
-Each bad case failed as it must.
+Each bad case failed as it must. In that make, the cell script's bad case
+stopped on ODB-0373 (its hold buffers reached a spare flop's dont_touch D
+net); after ``930c1c7`` it was run again alone on the same layout and
+passed. An earlier ``make r2-checks`` on the layout of passes 1 and 2 had
+shown that and a second bad case that counted run 1's 162 spare flops.
 
 Not run on this layout: the metal-only trial (``make r2-trial``), ``make
 signoff`` as 2.0's release run from a clean checkout, and ``signoff run

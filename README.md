@@ -72,7 +72,8 @@ run 2, at the commits from `00e03d9` to `e16b49a`.
   with clk_core at 800 ps and routed it clean; after the ECO stage's passes
   3 and 4, its sign-off run of `signoff/kittery_ce_2_0.toml` ended
   `SIGNOFF PASS` (29 checks) with setup met at SS by 7.2 ps and hold at
-  11.4 ps, and the project's own checks passed (`make r2-checks`). It is a
+  11.4 ps, and the project's own checks passed (`make r2-checks`; the
+  cell script's bad case was run again alone after a fix). It is a
   development build, made stage by stage at the commits from `00e03d9` to
   `e16b49a`, not a release run.
   Development run 1 (`runs/base-1.rst`) laid out 1.1's function before the
