@@ -1018,6 +1018,17 @@ pass, and cells that only change flavour keep their wires. A DRT-1231 stop of it
 ends the run with status 3 and make runs the stage again in a new session,
 three runs at most, as 1.1's and 1.2's stages do.
 
+Passes 3 and 4 read as the sign-off does, one corner a session with the
+extracted wires loaded before the SDC, since the port budgets' reference
+pins follow the arrivals loaded when the SDC is read: hold at FF, register
+clock pin slew at TT and setup at SS at each hold endpoint. Each endpoint
+under 13 ps of hold with 30 ps of setup gets a buffer at its pin, and the
+pins of a clock leaf over 50 ps of slew move to a new buffer of the leaf's
+cell at their centre. Pass 4 reads pass 3's result the same way, since a
+moved register clocks later and loses hold, and a pass with nothing to mend
+keeps its input (development run 2: 46 endpoints and one leaf in pass 3, 4
+endpoints in pass 4).
+
 Metal-only trial
 ----------------
 
