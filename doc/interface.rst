@@ -82,12 +82,12 @@ East port
 
 The east port sends a beat in a ``clk_dec`` cycle when the output FIFO holds
 one and the credit count is above zero. At three lanes the converter reads one
-FIFO word a ``clk_dec`` cycle, so the east port sends at most three beats in
-four cycles. Beats of a block come in order, 240 a
-block, ``out_first`` on beat 0 and ``out_last`` on beat 239. Beat j holds the
-soft symbols of subcarriers 4j to 4j+3. The flags belong to a sent beat, so
-both are low in every cycle without ``out_valid``, except in the cycle in
-which ``rst_dec_n`` falls.
+FIFO word a ``clk_dec`` cycle, so in any n cycles the east port sends at most
+3n/4 + 1 beats. Beats of a block come in order, 240 a block, ``out_first``
+on beat 0 and ``out_last`` on beat 239. Beat j holds the soft symbols of
+subcarriers 4j to 4j+3. The flags belong to a sent beat, so both are low in
+every cycle without ``out_valid``, except in the cycle in which ``rst_dec_n``
+falls.
 
 Each component of a sent beat is the lane's z, a 10-bit two's complement
 value, with one change at release 1.1: a component that would be -512 is

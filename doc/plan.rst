@@ -359,10 +359,10 @@ The output FIFO holds one word for each pass-2 issue. Its read side turns
 LANES symbols a word into four-symbol east beats (a pass-through at four
 lanes). The east port sends a beat on ``out_valid`` when the FIFO holds one
 and the credit count is above zero, and spends one credit on it. At three
-lanes the converter reads one FIFO word a ``clk_dec`` cycle, so the east port
-sends at most three beats in four cycles. The credit
-count is loaded with CREDITS = 16 by a dec reset, and the decoder sends no
-pulses for those. Every cycle of ``out_credit`` high while ``clk_dec``'s logic
+lanes the converter reads one FIFO word a ``clk_dec`` cycle, so in any n
+cycles the east port sends at most 3n/4 + 1 beats. The credit count is
+loaded with CREDITS = 16 by a dec reset, and the decoder sends no pulses for
+those. Every cycle of ``out_credit`` high while ``clk_dec``'s logic
 is out of reset adds one, including during a FIFO clear. A credit arriving
 while the count is 16 is ignored. ``out_first`` marks beat 0 of a block and
 ``out_last`` beat 239. An ``out_first`` before an ``out_last`` tells the
