@@ -383,11 +383,9 @@ Closed:
   2.0's sign-off run (`SIGNOFF PASS`, its figures in `runs/signoff.csv`,
   the hold goal met, so `signoff/pending` is gone), `make r2-checks` with
   every bad case, 2.0's views (`views/2.0`) and schedule table.
-- The east port's rate at three lanes (`61daf4d`): the plan (section Output
-  and east port) and the interface (section East port) give the bound the
-  design keeps, at most 3n/4 + 1 beats in any n `clk_dec` cycles, since the
-  width converter can hold a beat and six symbols through a credit stall.
-  Documents only; the RTL is unchanged.
+- The east port's rate at three lanes: the plan (section Output and east
+  port) and the interface (section East port) state the bound that the
+  design keeps (`61daf4d`, documents only).
 
 Open:
 - Release 2.0 is not released: development run 2 is a development build,
