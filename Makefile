@@ -169,7 +169,7 @@ check-floorplan-bad: $(PNR)/5_place.odb
 	  echo "check_floorplan passed a turned macro"; exit 1; \
 	fi
 	grep -q "^FAIL  lane 2 spectrum pins face east" $(TESTS)/check_turned_macro.log
-	grep "^FAIL" $(TESTS)/check_turned_macro.log
+	grep "^FAIL" $(TESTS)/check_turned_macro.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_floorplan failed on the turned macro, as it must"
 	env SCAN_DB=$(PNR)/5_place.odb SCAN_CHAINS=$(PNR)/scan_chains.csv BAD_DB=$(TESTS)/bypassed_flop.odb \
 	  openroad -exit -no_init tests/cases/bypassed_scan_flop.tcl > $(TESTS)/bypassed_flop.log 2>&1
@@ -178,7 +178,7 @@ check-floorplan-bad: $(PNR)/5_place.odb
 	  echo "check_floorplan passed a chain with a bypassed flop"; exit 1; \
 	fi
 	grep -q "^FAIL  every scan flop in a chain (1 outside)" $(TESTS)/check_bypassed_flop.log
-	grep "^FAIL" $(TESTS)/check_bypassed_flop.log
+	grep "^FAIL" $(TESTS)/check_bypassed_flop.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_floorplan failed on the bypassed scan flop, as it must"
 
 # Clock and cell targets of the final layout
@@ -219,28 +219,28 @@ check-clocks-bad: $(FINAL_DB) $(SPEF_SS) $(SPEF_FF)
 	grep -q "^FAIL  clk_core latest sink arrival" $(CHECKS)/check_slow_clock_branch.log
 	grep -q "^FAIL  clk_core port registers" $(CHECKS)/check_slow_clock_branch.log
 	grep -q "^FAIL  clk_core skew outside the schedule" $(CHECKS)/check_slow_clock_branch.log
-	grep "^FAIL" $(CHECKS)/check_slow_clock_branch.log
+	grep "^FAIL" $(CHECKS)/check_slow_clock_branch.log | sed 's/^/  bad case, failing as it must: /'
 	if $(CHECK_BAD_ENV) SPEF_FF=$(CHECKS)/no_such.spef \
 	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_no_spef.log 2>&1; then \
 	  echo "check_clocks passed without FF parasitics"; exit 1; \
 	fi
-	grep "^FAIL  input .*no_such.spef is missing" $(CHECKS)/check_no_spef.log
+	grep "^FAIL  input .*no_such.spef is missing" $(CHECKS)/check_no_spef.log | sed 's/^/  bad case, failing as it must: /'
 	awk '/^\*D_NET/ {nets++} nets < 2' $(SPEF_FF) > $(CHECKS)/one_net.spef
 	if $(CHECK_BAD_ENV) SPEF_FF=$(CHECKS)/one_net.spef \
 	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_one_net.log 2>&1; then \
 	  echo "check_clocks passed with FF parasitics of a single net"; exit 1; \
 	fi
-	grep "^FAIL  .* clock nets without parasitics at ff" $(CHECKS)/check_one_net.log
+	grep "^FAIL  .* clock nets without parasitics at ff" $(CHECKS)/check_one_net.log | sed 's/^/  bad case, failing as it must: /'
 	if $(CHECK_BAD_ENV) FINAL_DB= \
 	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_empty_db.log 2>&1; then \
 	  echo "check_clocks passed with its layout path given empty"; exit 1; \
 	fi
-	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_empty_db.log
+	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_empty_db.log | sed 's/^/  bad case, failing as it must: /'
 	if $(CHECK_BAD_ENV) env -u FINAL_DB \
 	    $(CHECK_TOOL) scripts/check_clocks.tcl > $(CHECKS)/check_no_db.log 2>&1; then \
 	  echo "check_clocks passed with no layout path given"; exit 1; \
 	fi
-	grep "^FAIL  input FINAL_DB is not given" $(CHECKS)/check_no_db.log
+	grep "^FAIL  input FINAL_DB is not given" $(CHECKS)/check_no_db.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_clocks failed on the slow clock branch, on missing FF parasitics and on an empty or missing layout path, as it must"
 
 # 1.0's schedule table is released and is not written again: the offsets that the clock
@@ -278,15 +278,15 @@ check-cells-bad: $(FINAL_DB) $(FLOORPLAN_DB)
 	grep -q "^FAIL  hold buffers" $(CHECKS)/check_bad_cells.log
 	grep -q "^FAIL  SLVT" $(CHECKS)/check_bad_cells.log
 	grep -q "^FAIL  starting utilization" $(CHECKS)/check_bad_cells.log
-	grep "^FAIL" $(CHECKS)/check_bad_cells.log
+	grep "^FAIL" $(CHECKS)/check_bad_cells.log | sed 's/^/  bad case, failing as it must: /'
 	if $(CHECK_ENV) FINAL_DB= $(CHECK_TOOL) scripts/check_cells.tcl > $(CHECKS)/check_cells_empty_db.log 2>&1; then \
 	  echo "check_cells passed with its layout path given empty"; exit 1; \
 	fi
-	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_cells_empty_db.log
+	grep "^FAIL  input FINAL_DB is set but empty" $(CHECKS)/check_cells_empty_db.log | sed 's/^/  bad case, failing as it must: /'
 	if $(CHECK_ENV) env -u FINAL_DB $(CHECK_TOOL) scripts/check_cells.tcl > $(CHECKS)/check_cells_no_db.log 2>&1; then \
 	  echo "check_cells passed with no layout path given"; exit 1; \
 	fi
-	grep "^FAIL  input FINAL_DB is not given" $(CHECKS)/check_cells_no_db.log
+	grep "^FAIL  input FINAL_DB is not given" $(CHECKS)/check_cells_no_db.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_cells failed on the extra hold buffers, the SLVT cells, the shrunk netlist and an empty or missing layout path, as it must"
 
 # Scan shift simulation
@@ -314,7 +314,7 @@ scan-sim-bad: $(SCAN_DB) $(SCAN_CHAINS)
 	length=$$(grep -c "^3," $(SCAN_CHAINS)); \
 	  grep -q "^FAIL  chain 3  clk_core  table $$length flops, stream shows $$((length - 1))," $(SCAN_SIM)/bad/scan_shift.log
 	test $$(grep -c "^PASS  chain" $(SCAN_SIM)/bad/scan_shift.log) -eq 9
-	grep "^FAIL" $(SCAN_SIM)/bad/scan_shift.log
+	grep "^FAIL" $(SCAN_SIM)/bad/scan_shift.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "scan_shift failed on the bypassed flop, as it must"
 
 # Proof of u_phase's adder tree and accumulator, RTL against the synthesized netlist, by
@@ -337,7 +337,7 @@ check-phase-equiv-bad: $(SYNTH)/kittery_ce.v
 	  echo "phase_equiv passed a rewired flip-flop"; exit 1; \
 	fi
 	grep -qx "FAIL  1 pairs in the compared registers' fan-in not proved: .st.total_re_gold" $(PHASE_EQUIV)/bad.log
-	grep "^FAIL" $(PHASE_EQUIV)/bad.log
+	grep "^FAIL" $(PHASE_EQUIV)/bad.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "phase_equiv failed on the rewired flip-flop, as it must"
 
 early: $(PNR)/5_place.odb

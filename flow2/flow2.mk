@@ -275,7 +275,7 @@ r2-scan-sim-no-map: $(R2_PNR)/11_final.v $(R2_PNR)/scan_chains.csv
 	  echo "scan_shift passed 2.0's netlist without its spare map"; exit 1; \
 	fi
 	flops=$$(grep -c ',SDFH' $(R2_PNR)/spares.csv); \
-	  grep "^FAIL  $$flops scan flops of the netlist are in no chain" $(R2_CHECKS)/scan_no_map.log
+	  grep "^FAIL  $$flops scan flops of the netlist are in no chain" $(R2_CHECKS)/scan_no_map.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "scan_shift failed on the spare flops without the spare map, as it must"
 
 r2-xcheck: $(R2)/design.json

@@ -51,17 +51,17 @@ r2-spare-census-bad: $(R2_PNR)/5_place.odb $(R2_SPARE_MAP)
 	grep -q "^FAIL  no spare flop in the chains of damaged_chains.csv (1 listed)" $(R2_SPARE_TESTS)/census_damaged.log
 	grep -q "^FAIL  spares as in spares.csv: 1 removed, 0 added, 0 resized, 1 moved, 1 retied" \
 	  $(R2_SPARE_TESTS)/census_damaged.log
-	grep "^FAIL" $(R2_SPARE_TESTS)/census_damaged.log
+	grep "^FAIL" $(R2_SPARE_TESTS)/census_damaged.log | sed 's/^/  bad case, failing as it must: /'
 	if env SPARE_DB= SPARE_MAP=$(R2_SPARE_TESTS)/empty.csv SPARE_CENSUS=$(R2_SPARE_TESTS)/empty.txt \
 	    $(CHECK_TOOL) scripts/spare_census.tcl > $(R2_SPARE_TESTS)/census_empty_db.log 2>&1; then \
 	  echo "spare_census passed with its database path given empty"; exit 1; \
 	fi
-	grep "^FAIL  input SPARE_DB is set but empty" $(R2_SPARE_TESTS)/census_empty_db.log
+	grep "^FAIL  input SPARE_DB is set but empty" $(R2_SPARE_TESTS)/census_empty_db.log | sed 's/^/  bad case, failing as it must: /'
 	if env -u SPARE_DB SPARE_MAP=$(R2_SPARE_TESTS)/none.csv SPARE_CENSUS=$(R2_SPARE_TESTS)/none.txt \
 	    $(CHECK_TOOL) scripts/spare_census.tcl > $(R2_SPARE_TESTS)/census_no_db.log 2>&1; then \
 	  echo "spare_census passed without a database"; exit 1; \
 	fi
-	grep "^FAIL  input SPARE_DB is not given" $(R2_SPARE_TESTS)/census_no_db.log
+	grep "^FAIL  input SPARE_DB is not given" $(R2_SPARE_TESTS)/census_no_db.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "spare_census failed on the damaged spares and on a missing database, as it must"
 
 # Floorplan and scan check, with the spare flops kept out of the chains
@@ -80,7 +80,7 @@ r2-check-floorplan-bad: $(R2_PNR)/5_place.odb $(R2_SPARE_MAP)
 	  echo "check_floorplan passed a turned macro"; exit 1; \
 	fi
 	grep -q "^FAIL  lane 2 spectrum pins face east" $(R2_FLOORPLAN_TESTS)/check_turned_macro.log
-	grep "^FAIL" $(R2_FLOORPLAN_TESTS)/check_turned_macro.log
+	grep "^FAIL" $(R2_FLOORPLAN_TESTS)/check_turned_macro.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_floorplan failed on the turned macro, as it must"
 	env SCAN_DB=$(R2_PNR)/5_place.odb SCAN_CHAINS=$(R2_PNR)/scan_chains.csv BAD_DB=$(R2_FLOORPLAN_TESTS)/bypassed_flop.odb \
 	  $(CHECK_TOOL) tests/cases/bypassed_scan_flop.tcl > $(R2_FLOORPLAN_TESTS)/bypassed_flop.log 2>&1
@@ -89,7 +89,7 @@ r2-check-floorplan-bad: $(R2_PNR)/5_place.odb $(R2_SPARE_MAP)
 	  echo "check_floorplan passed a chain with a bypassed flop"; exit 1; \
 	fi
 	grep -q "^FAIL  every scan flop in a chain (1 outside)" $(R2_FLOORPLAN_TESTS)/check_bypassed_flop.log
-	grep "^FAIL" $(R2_FLOORPLAN_TESTS)/check_bypassed_flop.log
+	grep "^FAIL" $(R2_FLOORPLAN_TESTS)/check_bypassed_flop.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_floorplan failed on the bypassed scan flop, as it must"
 	env SCAN_DB=$(R2_PNR)/5_place.odb SCAN_CHAINS=$(R2_PNR)/scan_chains.csv BAD_DB=$(R2_FLOORPLAN_TESTS)/stitched_spare.odb \
 	  $(CHECK_TOOL) tests/cases/stitched_spare.tcl > $(R2_FLOORPLAN_TESTS)/stitched_spare.log 2>&1
@@ -98,14 +98,14 @@ r2-check-floorplan-bad: $(R2_PNR)/5_place.odb $(R2_SPARE_MAP)
 	  echo "check_floorplan passed a spare flop in a chain"; exit 1; \
 	fi
 	grep -q "^FAIL  no spare flop in a chain (1 in chains)" $(R2_FLOORPLAN_TESTS)/check_stitched_spare.log
-	grep "^FAIL" $(R2_FLOORPLAN_TESTS)/check_stitched_spare.log
+	grep "^FAIL" $(R2_FLOORPLAN_TESTS)/check_stitched_spare.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_floorplan failed on the stitched spare flop, as it must"
 	if env FLOORPLAN_DB= $(R2_FLOORPLAN_CHECK) > $(R2_FLOORPLAN_TESTS)/check_empty_db.log 2>&1; then \
 	  echo "check_floorplan passed with its database path given empty"; exit 1; \
 	fi
-	grep "^FAIL  input FLOORPLAN_DB is set but empty" $(R2_FLOORPLAN_TESTS)/check_empty_db.log
+	grep "^FAIL  input FLOORPLAN_DB is set but empty" $(R2_FLOORPLAN_TESTS)/check_empty_db.log | sed 's/^/  bad case, failing as it must: /'
 	if env -u FLOORPLAN_DB $(R2_FLOORPLAN_CHECK) > $(R2_FLOORPLAN_TESTS)/check_no_db.log 2>&1; then \
 	  echo "check_floorplan passed without a database"; exit 1; \
 	fi
-	grep "^FAIL  input FLOORPLAN_DB is not given" $(R2_FLOORPLAN_TESTS)/check_no_db.log
+	grep "^FAIL  input FLOORPLAN_DB is not given" $(R2_FLOORPLAN_TESTS)/check_no_db.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "check_floorplan failed without a database, as it must"

@@ -98,7 +98,7 @@ r2-port-arcs-bad: $(R2_PORT_ARCS)/block_ff.txt views/kittery_ce_ff.lib
 	fi
 	grep -q "^FAIL  out_valid clk_dec hold rise" $(R2_PORT_ARCS)/release_1_0_ff.log
 	grep -q "^FAIL  in_ready clk_core hold rise" $(R2_PORT_ARCS)/release_1_0_ff.log
-	grep "^FAIL  \(out_valid\|in_ready\) .* hold" $(R2_PORT_ARCS)/release_1_0_ff.log
+	grep "^FAIL  \(out_valid\|in_ready\) .* hold" $(R2_PORT_ARCS)/release_1_0_ff.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "port_arcs failed on release 1.0's FF model, as it must"
 
 # Pins against 1.2's
@@ -128,5 +128,5 @@ r2-lef-pins-bad: $(R2_LEF) $(R2_LEF_REFERENCE) scripts/lef_pins.py
 	fi
 	grep -q "^FAIL  pin in_valid PORT shapes differ" $(R2_LEF_PINS)/moved_renamed.log
 	grep -q "^FAIL  pin in_ready_renamed only in the built LEF" $(R2_LEF_PINS)/moved_renamed.log
-	grep "^FAIL  pin in_" $(R2_LEF_PINS)/moved_renamed.log
+	grep "^FAIL  pin in_" $(R2_LEF_PINS)/moved_renamed.log | sed 's/^/  bad case, failing as it must: /'
 	@echo "lef_pins failed on the moved and renamed pins, as it must"
