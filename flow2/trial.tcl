@@ -12,13 +12,15 @@ set start_db $::env(TRIAL_START_DB)
 set start_spef $::env(TRIAL_START_SPEF)
 file mkdir $trial_dir
 
+# The extracted wires are loaded before the SDC, since at_mean_arrival picks each port
+# budget's reference pin from the clock arrivals loaded when the SDC is read.
 read_views 0 {ss ff}
 read_db $start_db
+read_spef -corner ss $start_spef
+read_spef -corner ff $start_spef
 set ::clock_tree_built 1
 read_constraints 1
 routing_resources
-read_spef -corner ss $start_spef
-read_spef -corner ff $start_spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -54,17 +56,27 @@ utl::info FLW 130 "[llength $free_buffers] free spare buffers."
 # loads' middle. The buffer and its wire then cost those loads no setup that they lack.
 set reach 20.0
 set side_slack 50.0
-set choice ""
+# Each path's slack, endpoint and pins are copied out before any other timing query, since
+# a later query can update the search under the path objects, and expanding such a path
+# then aborts the session (Path::prevArc).
+set paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  lappend paths [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+    [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]]
+}
+set choice ""
+foreach path $paths {
+  lassign $path path_slack path_endpoint path_pins
   set on_path {}
-  foreach pin [get_property $path pins] {
-    dict set on_path [get_full_name $pin] 1
+  foreach pin_name $path_pins {
+    dict set on_path $pin_name 1
   }
-  foreach pin [get_property $path pins] {
-    if {[get_property $pin direction] ne "output"} {
+  foreach pin_name $path_pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || [get_property $pin direction] ne "output"} {
       continue
     }
-    set iterm [$block findITerm [get_full_name $pin]]
+    set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
@@ -103,7 +115,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
       }
     }
     if {$best ne ""} {
-      set choice [list $net $side $best $best_distance [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      set choice [list $net $side $best $best_distance $path_slack $path_endpoint]
       break
     }
   }
@@ -214,7 +226,8 @@ puts $report [format "Net %s of the path to %s, path slack %.1f ps at SS before"
 puts $report [format "Spare %s (%s) drives %d side loads on %s, %.1f um from their middle" [$spare getName] \
   [[$spare getMaster] getName] [llength $side] [$spare_net getName] $distance]
 puts $report "Nets routed again: [llength $touched] ([join [lmap n $touched { $n getName }] {, }])"
-puts $report [format "Before: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF (extracted)" $setup_before $hold_before]
+puts $report [format "Before: setup WNS %.1f ps, hold WNS %.1f ps, the worst of SS and FF (extracted)" $setup_before \
+  $hold_before]
 puts $report ""
 puts $report "Wiring of the nets routed again, before and after (wire points by layer, vias by name)"
 foreach key [lsort -unique [concat [dict keys $wiring_before] [dict keys $wiring_after]]] {
