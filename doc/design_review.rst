@@ -321,7 +321,8 @@ rate). These are the faults that were shown.
      - The trial clears ``dont_touch`` on the spare and on its tie net for the
        change and sets it again on the tie net. The integration notes give the
        same steps for a real ECO.
-     - The trial's run (``make r2-trial``).
+     - The trial's run (``make r2-trial``; metal-only trial 1 reconnected
+       ``spare57_u_outfifo_buf0`` this way).
    * - 28
      - Every lane register is gated, so the lanes had no free-running branch
        for their spares, and a north group among the east port's ``clk_dec``

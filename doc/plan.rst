@@ -1036,7 +1036,8 @@ A metal-only change is tried on 2.0's final database in a build folder of
 its own: spare cells are put on a net of one of 2.0's worst paths without a
 change in function, with ``dont_touch`` cleared on them, and the changed
 nets are routed with the incremental router. The trial's own sign-off
-configuration keeps 2.0's base layers, ports, pins, pin order and outline.
+configuration keeps 2.0's base layers, ports, pins, pin order and outline,
+and M1 as 2.0 drew it.
 It is a template for a real metal-only ECO and is not a release.
 
 Freeze record

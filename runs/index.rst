@@ -217,6 +217,17 @@ figures on the extracted layout.
      - +11.4 ps at SS (sign-off)
      - 0
      - 0 router markers; deck clean on its sampled windows
+   * - :doc:`trial-metal-1` (release 2.0, metal-only trial)
+     - ``277c1ce``, patched copy (2.0 rebuilt from a clean clone of ``24d908d``)
+     - 2.0 rebuilt to its views (the same views byte for byte), then the metal-only trial: one spare buffer taken into use, routed, read, clocked and judged by its own sign-off run (``SIGNOFF FAIL``: ``frozen`` layer M1, two new VIA12)
+     - 130,791 (patched copy)
+     - 19,372 (2.0's final, no fill)
+     - 58.8% (2.0's final)
+     - +6.5 at 800 ps (trial's sign-off)
+     - 0.0
+     - +11.4 ps (trial's sign-off)
+     - 0
+     - 0 router violations after the trial's routing
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.

@@ -14,7 +14,7 @@ gds = "build/2.0/trial/13_trial.gds"
 start = "build/2.0/pnr/11_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M1"]
-reason = "a metal-only change: the cells, fill and places of 2.0 stay, and signals are routed on M2 to M7, so M1 keeps its rails and pins"
+reason = "a metal-only change: the cells, fill and places of 2.0 stay, and M1, which carries the rails and the cells' pins, is to stay as 2.0 drew it"
 
 # The grade
 [[goal]]

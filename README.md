@@ -78,7 +78,12 @@ run 2, at the commits from `00e03d9` to `e16b49a`.
   `e16b49a`, not a release run.
   Development run 1 (`runs/base-1.rst`) laid out 1.1's function before the
   repairs, and its pins were not 1.2's. Its release run (`make signoff`)
-  has not run.
+  has not run in one piece. Metal-only trial 1 (`runs/trial-metal-1.rst`)
+  rebuilt 2.0 from a clean clone of `24d908d` (its views equal `views/2.0`
+  byte for byte) and ran the trial at `8fd2565`: one spare buffer taken into
+  use and routed, its timing and clock reads unchanged but for 0.7 ps on
+  the changed path, and its own sign-off run `SIGNOFF FAIL` on one item,
+  `frozen`'s M1 (two new VIA12).
 
 ## Targets and results
 
@@ -386,12 +391,28 @@ Closed:
 - The east port's rate at three lanes: the plan (section Output and east
   port) and the interface (section East port) state the bound that the
   design keeps (`61daf4d`, documents only).
+- The metal-only trial runs: the trial script reads each path's pins
+  through its points and copies them out before other timing queries
+  (`8fd2565`), so `make r2-trial-layout` and the reads, clock script and
+  sign-off run after it complete (`runs/trial-metal-1.rst`). Its one miss
+  is listed under Open.
+- A bad case's FAIL lines, which it shows after checking them, are printed
+  as "bad case, failing as it must: FAIL ..." in `make signoff`,
+  `r2-checks` and CI, so they no longer read as failures of the run
+  (`2d8de7f`; 1.x's `eco/views.mk` and `grade/views.mk` are left as
+  released).
 
 Open:
 - Release 2.0 is not released: development run 2 is a development build,
   and 2.0's release run has not run. Next: `make signoff` from a
-  clean checkout in one piece, `signoff run --release` on 2.0, and the
-  metal-only trial, which has not run yet.
+  clean checkout in one piece and `signoff run --release` on 2.0.
+- The metal-only trial misses its sign-off's `frozen` item on M1
+  (`runs/trial-metal-1.rst`): 2 changes, a new VIA12 on the M1 pin of
+  `u_phase/u_cordic/_8787_/A1` and one on `u_phase/u_cordic/load_slew20311/Y`,
+  where the router reached the pins of the nets it routed again at access
+  points other than 2.0's. So `make signoff` still ends with
+  `Failed: trial:signoff` while this stands. Every other item of the
+  trial's sign-off passed.
 - No sign-off item of 1.0. What the checks leave out or rest on estimates is
   listed under Known weaknesses.
 - No sign-off item of 1.1.
