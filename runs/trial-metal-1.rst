@@ -69,6 +69,9 @@ The clock script on the trial's layout (``make r2-trial-clocks``,
 348.7 ps at SS, the 82 port registers from 287.5 to 341.2 ps, skew outside
 the schedule 57.2 ps at SS, offsets -59.4, -53.6 and -37.7 ps.
 
+``make r2-checks`` on the same build, beside the trial: every check and
+bad case passed ("The project's own checks passed on 2.0").
+
 .. image:: trial-metal-1/trial_gds_spares.png
 
 The trial's GDS with the spare groups marked (red in the lane strips, blue in
