@@ -333,7 +333,12 @@ signoff:
 	-@$(ROUND) "4: trial sign-off" $(LOGS)/rounds.txt $(MAKE) --no-print-directory r2-round-4
 	@cat $(LOGS)/rounds.txt
 	@if [ -s $(FAILED) ]; then echo "Failed:$$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
-	@echo "Release 2.0: sign-off, the project's own checks and the metal-only trial passed"
+	@if [ -s signoff/pending ]; then \
+	  echo "Release 2.0: every round passed, with these items open in signoff/pending:"; \
+	  sed 's/^/  /' signoff/pending; \
+	else \
+	  echo "Release 2.0: sign-off, the project's own checks and the metal-only trial passed"; \
+	fi
 
 r2-round-1:
 	$(MAKE) --no-print-directory r2-build || echo " 2.0:build" >> $(FAILED)
