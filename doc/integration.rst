@@ -729,6 +729,11 @@ A metal-only ECO on 2.0 takes spares into use as ``flow2/trial.tcl`` does:
    configuration whose ``[frozen]`` table starts from 2.0's final database
    and keeps ``base_layers``, ports, pins, pin order and outline.
 
+Note that such an ECO changes V1, and may change M1, as well as the layers
+above. Every spare output pin is on M1 with no via, so the first net that a
+spare drives adds a VIA12, and the incremental router may move the VIA12 of
+other pins on the nets it routes again.
+
 Measured figures
 ================
 

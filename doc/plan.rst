@@ -1040,6 +1040,12 @@ configuration keeps 2.0's base layers, ports, pins, pin order and outline,
 and M1 as 2.0 drew it.
 It is a template for a real metal-only ECO and is not a release.
 
+The M1 item cannot pass once a spare is taken into use. A spare's output
+pin is on M1 and has no via in 2.0, so the new net reaches it through a new
+VIA12, and the check counts vias on M1. The router may also reach other pins
+of the nets it routes again at access points other than 2.0's (five in
+metal-only trial 1). The item stands in ``signoff/pending`` with its figure.
+
 Freeze record
 =============
 

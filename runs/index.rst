@@ -228,6 +228,17 @@ figures on the extracted layout.
      - +11.4 ps (trial's sign-off)
      - 0
      - 0 router violations after the trial's routing
+   * - :doc:`signoff-2.0-1` (release 2.0, ``make signoff``)
+     - ``277c1ce``, patched copy (2.0's build from trial 1)
+     - ``make signoff`` at ``1cecf37`` in four rounds: 2.0's checks, the trial laid out again (the same DEF), 2.0's sign-off run (``SIGNOFF PASS``), the trial's sign-off run (``PARTIAL``, ``frozen`` M1 open in pending)
+     - 130,791 (patched copy)
+     - 19,371 (2.0's final, no fill)
+     - 58.8% (2.0's final)
+     - +7.2 at 800 ps (2.0's sign-off), +6.5 (trial's)
+     - 0.0
+     - +11.4 ps (both sign-off runs)
+     - 0
+     - 0 router violations after the trial's routing
 
 The mutant draw (``signoff run --only mutants``) on the RTL of ``dac3fdb``
 with the register-file fix passed both bars in 301 s on 15 cores.
